@@ -61,18 +61,27 @@ engine-check:
 	python3 scripts/check_engine_floorplan.py --def $(ENGINE_RESULTS)/3_place.def --config flow/acq_engine/config.mk \
 	  --lef $(TECH_LEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PARTITION_LEF)
 
-# the routed database of each level: router violations, slack at both corners, constraints, macros, supply, wires
+# the routed database of each level: router violations, slack at each corner alone, constraints, macros, supply, wires
+# corner_slack: results folder, SDC, corner, Liberty files, log folder
+corner_slack = LIBS="$(4)" ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef SDC=$(2) MODE=flow CORNER=$(3) \
+	  $(PNR_CMD) scripts/corner_slack.tcl > $(5)/corner_$(3).log 2>&1 || (tail -20 $(5)/corner_$(3).log; exit 1)
 check-flow-group:
 	LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" ODB=$(acq_group_RESULTS)/5_route.odb SDC=constraints/acq_group.sdc MODE=flow \
 	  $(PNR_CMD) scripts/route_check.tcl > $(BUILD)/acq_group/route_check.log 2>&1 || (tail -20 $(BUILD)/acq_group/route_check.log; exit 1)
+	$(call corner_slack,$(acq_group_RESULTS),constraints/acq_group.sdc,slow,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB),$(BUILD)/acq_group)
+	$(call corner_slack,$(acq_group_RESULTS),constraints/acq_group.sdc,fast,$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB),$(BUILD)/acq_group)
 	python3 scripts/check_flow.py --level group --logs $(BUILD)/acq_group/logs/ihp-sg13g2/acq_group/base \
-	  --reports $(BUILD)/acq_group/reports/ihp-sg13g2/acq_group/base --route-check $(BUILD)/acq_group/route_check.log
+	  --reports $(BUILD)/acq_group/reports/ihp-sg13g2/acq_group/base --route-check $(BUILD)/acq_group/route_check.log \
+	  --corner $(BUILD)/acq_group/corner_slow.log --corner $(BUILD)/acq_group/corner_fast.log
 
 check-flow-engine:
 	LIBS="$(STDCELL_SLOW_LIB) $(PARTITION_SLOW_LIB)" ODB=$(ENGINE_RESULTS)/5_route.odb SDC=$(ENGINE_SDC) MODE=flow \
 	  $(PNR_CMD) scripts/route_check.tcl > $(ENGINE_BUILD)/route_check.log 2>&1 || (tail -20 $(ENGINE_BUILD)/route_check.log; exit 1)
+	$(call corner_slack,$(ENGINE_RESULTS),$(ENGINE_SDC),slow,$(STDCELL_SLOW_LIB) $(PARTITION_SLOW_LIB),$(ENGINE_BUILD))
+	$(call corner_slack,$(ENGINE_RESULTS),$(ENGINE_SDC),fast,$(STDCELL_FAST_LIB) $(PARTITION_FAST_LIB),$(ENGINE_BUILD))
 	python3 scripts/check_flow.py --level engine --logs $(ENGINE_BUILD)/logs/ihp-sg13g2/acq_engine/base \
-	  --reports $(ENGINE_BUILD)/reports/ihp-sg13g2/acq_engine/base --route-check $(ENGINE_BUILD)/route_check.log
+	  --reports $(ENGINE_BUILD)/reports/ihp-sg13g2/acq_engine/base --route-check $(ENGINE_BUILD)/route_check.log \
+	  --corner $(ENGINE_BUILD)/corner_slow.log --corner $(ENGINE_BUILD)/corner_fast.log
 
 # equivalence of each level's last netlist, written from its final database, to the RTL, with scan held off
 EQUIV_BUDGET ?= 1800

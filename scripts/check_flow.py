@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--logs", required=True, help="the flow's log folder")
     parser.add_argument("--reports", required=True, help="the flow's report folder")
     parser.add_argument("--route-check", required=True, help="log of scripts/route_check.tcl")
+    parser.add_argument("--corner", action="append", default=[],
+                        help="log of scripts/corner_slack.tcl at one corner; give the slow and the fast one")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -84,15 +86,37 @@ def main():
         misses.check(drc == 0, f"router DRC violations after detailed routing: {drc}", listable=True)
         misses.check(len(drc_lines) == drc, f"the router's report lists {len(drc_lines)} violations, as counted")
 
-    # timing over the flow's slow and fast corners, on the extracted final database
+    # timing: the flow's final report loads the slow and fast corners in one session, where the port budgets'
+    # reference register is chosen for both at once and the fast corner's port delays move with it; its figures
+    # are shown, and the slack is judged at each corner in a session of its own, as sign-off times them
     for kind in ("setup", "hold"):
         slack = final.get(f"finish__timing__{kind}__ws")
         total = final.get(f"finish__timing__{kind}__tns")
         count = final.get(f"finish__timing__drv__{kind}_violation_count")
         misses.check(None not in (slack, total, count), f"worst {kind} slack, its total and count are in the final metrics")
         if None not in (slack, total, count):
-            misses.check(slack >= 0, f"worst {kind} slack {slack * 1000:.1f} ps, total {total * 1000:.1f} ps, "
-                         f"{count} endpoints violating", listable=True)
+            print(f"info  flow's report, both corners in one session: worst {kind} slack {slack * 1000:.1f} ps, "
+                  f"total {total * 1000:.1f} ps, {count} endpoints violating (not judged)")
+    found = {}
+    for path in args.corner:
+        try:
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words[:2] == ["CHECK", "corner"]:
+                        if len(words) != 7:
+                            raise ValueError(f"unparsed line in {path}: {line.strip()}")
+                        found[(words[2], words[3])] = (float(words[4]), float(words[5]), int(words[6]))
+        except (OSError, ValueError) as error:
+            misses.check(False, f"corner timing log read: {error}")
+    for corner in ("slow", "fast"):
+        for kind in ("setup", "hold"):
+            figures = found.get((corner, kind))
+            misses.check(figures is not None, f"{kind} slack at the {corner} corner, in a session of its own, was read")
+            if figures is not None:
+                slack, total, count = figures
+                misses.check(slack >= 0, f"{corner} corner alone: worst {kind} slack {slack * 1e12:.1f} ps, "
+                             f"total {total * 1e12:.1f} ps, {count} endpoints violating", listable=True)
 
     # structure, from the router's session on the routed database
     misses.check("CHECK done" in lines, "the routed database was read and every structural check ran")
