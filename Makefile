@@ -256,7 +256,8 @@ check-bist-netlist:
 GROUP_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_group
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine
 SIGNOFF_STEPS ?= group-final engine-final signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
-  check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing
+  check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing check-antenna-group \
+  check-antenna-engine
 
 .PHONY: signoff signoff-run-group signoff-run-engine check-scan-group-final check-scan-engine-final check-bist-final \
   check-targets-group check-targets-engine check-flat-timing
@@ -312,3 +313,14 @@ check-flat-timing: $(VERIF)/netlist/acq_group_6_final.v $(VERIF)/netlist/acq_eng
 	  GROUP_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef ENGINE_FLOW_SPEF=$(ENGINE_DB_DIR)/6_final.spef \
 	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
 	  scripts/flat_timing.sh
+
+# the kit's antenna deck made stricter on each level's final GDS: sign-off's antenna check does not see nets that
+# cross a partition's edge; about half an hour for the top
+ANTENNA_THREADS ?= 4
+.PHONY: check-antenna-group check-antenna-engine
+check-antenna-group:
+	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(GROUP_FINAL)/acq_group.gds acq_group $(BUILD)/antenna/acq_group $(ANTENNA_THREADS)
+
+check-antenna-engine:
+	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(BUILD)/acq_engine/final/acq_engine.gds acq_engine \
+	  $(BUILD)/antenna/acq_engine $(ANTENNA_THREADS)
