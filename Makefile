@@ -254,6 +254,8 @@ check-bist-netlist:
 # The partition's layout reaches GDS and its views before the top's flow reads them; each step runs even after
 # a failure, so that one run lists every miss.
 GROUP_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_group
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine
 SIGNOFF_STEPS ?= group-final engine-final signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
   check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing check-antenna-group \
@@ -266,10 +268,10 @@ signoff:
 	LOG_DIR=$(BUILD)/signoff/steps scripts/ci.sh $(SIGNOFF_STEPS)
 
 signoff-run-group:
-	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) --out $(GROUP_SIGNOFF_OUT)
+	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(GROUP_SIGNOFF_OUT)
 
 signoff-run-engine:
-	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF_OUT)
+	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ENGINE_SIGNOFF_OUT)
 
 check-scan-group-final:
 	$(MAKE) check-scan-group SCAN_STAGE=6_final
