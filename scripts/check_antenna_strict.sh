@@ -20,6 +20,9 @@ for file in "$gds" "$kit_deck"; do
   fi
 done
 mkdir -p "$work"
+# the deck takes a relative report path from the GDS's folder, so every path is made absolute
+gds=$(realpath "$gds")
+work=$(realpath "$work")
 deck=$work/strict.drc
 report=$work/antenna.lyrdb
 rm -f "$report"
@@ -38,6 +41,12 @@ if ! klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$repo
     > "$work/strict.log" 2>&1; then
   tail -20 "$work/strict.log"
   echo "ANTENNA FAIL: the deck stopped"
+  exit 1
+fi
+# the deck can report an error and still exit 0
+if grep -q '^ERROR' "$work/strict.log"; then
+  grep '^ERROR' "$work/strict.log" | head -3
+  echo "ANTENNA FAIL: the deck reported an error"
   exit 1
 fi
 python3 - "$report" <<'PY'
