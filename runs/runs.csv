@@ -20,3 +20,7 @@ group_outline_1,2026-12-22,acq_group,route,0.730,0.00,0.108,0,0,34577,784502,793
 group_outline_1,2026-12-22,acq_group,signoff,0.758,0.00,0.091,0,0,34577,784502,793dce8
 engine_outline_1,2026-12-22,acq_engine,route,0.566,0.00,-0.000,0,0,50331,5721350,39ca9b0
 engine_outline_1,2026-12-22,acq_engine,signoff,0.626,0.00,0.061,0,,50331,5721350,729c01c
+group_signoff_5,2026-12-22,acq_group,signoff,0.758,0.00,0.091,0,0,,,ea0cacd
+engine_signoff_2,2026-12-22,acq_engine,signoff,0.561,0.00,0.071,0,0,,,ea0cacd
+group_signoff_6,2026-12-22,acq_group,signoff,0.758,0.00,0.091,0,0,,,1dfe7ab
+engine_signoff_3,2026-12-22,acq_engine,signoff,0.561,0.00,0.071,0,0,,,1dfe7ab
