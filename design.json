@@ -95,7 +95,8 @@
       "+test=bist",
       "+test=registers",
       "+test=bist_fault +sram_stuck=u_group2*g_track[1] +sram_stuck_bit=9",
-      "+test=tail_resync"
+      "+test=tail_resync",
+      "+test=uncommitted"
     ]
   },
   "spec": "doc/interface.rst",
