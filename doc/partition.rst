@@ -219,8 +219,10 @@ the free clock.
 Reset and test
 --------------
 
-Every flip-flop is cleared asynchronously by ``rst_core_n``, including the
-working pattern, which the top writes before each acquisition's first pass.
+Every flip-flop is reset asynchronously by ``rst_core_n``. The working
+pattern resets to the default pattern of the interface specification (bytes
+0x33), since the top writes it only when a committed shadow set is taken
+before an acquisition's first pass.
 ``test_mode``, ``test_scan_en``, ``test_mbist`` and ``rst_core_n`` are never
 registered. ``test_scan_out`` is held low in the RTL, and the scan chains are
 stitched after the floorplan.

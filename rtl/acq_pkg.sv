@@ -23,6 +23,7 @@ package acq_pkg;
   localparam int OUTPUTS = 512;
   localparam int PATTERN_BITS = 512;
   localparam int PATTERN_BYTES = 64;
+  localparam logic [PATTERN_BITS-1:0] DEFAULT_PATTERN = {PATTERN_BYTES{8'h33}};
 
   // results
   localparam int CORR_W = 20;

@@ -37,7 +37,6 @@ module config_registers
   endfunction
 
   localparam logic [HYPOTHESES*RATE_FIELD_W-1:0] DEFAULT_RATES = default_rates();
-  localparam logic [PATTERN_BITS-1:0] DEFAULT_PATTERN = {PATTERN_BYTES{8'h33}};
 
   typedef enum logic [1:0] {
     IDLE,

@@ -11,7 +11,7 @@ module group_pattern
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      pattern <= '0;
+      pattern <= DEFAULT_PATTERN;
     end else if (write) begin
       for (int i = 0; i < PATTERN_BYTES; i++) begin
         if (address == 6'(i)) begin
