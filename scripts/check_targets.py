@@ -502,12 +502,20 @@ def check_taps(results, design, sources_file, per_edge):
     for net in ("VDD", "VSS"):
         points = sources.get(net, [])
         shapes = net_shapes(design, {}, type("none", (), {"blocks": []})(), net)
-        north = [p for p in points if p[0] == "TopMetal2" and p[2] > middle and shapes.find("TopMetal2", p[1], p[2])]
-        south = [p for p in points if p[0] == "TopMetal2" and p[2] <= middle and shapes.find("TopMetal2", p[1], p[2])]
+        # the chip's grid meets a tap at the outline, so the tap's shape must reach its edge of the die
+        def at_edge(point, north_edge):
+            found = point[0] == "TopMetal2" and shapes.find("TopMetal2", point[1], point[2])
+            if not found:
+                return False
+            box = found[0]
+            return box[3] >= die[3] - 0.006 if north_edge else box[1] <= die[1] + 0.006
+        north = [p for p in points if p[2] > middle and at_edge(p, True)]
+        south = [p for p in points if p[2] <= middle and at_edge(p, False)]
         stray = len(points) - len(north) - len(south)
         ok = len(north) == per_edge and len(south) == per_edge and stray == 0
         results.line(f"supply taps {net}", f"{len(north)} north, {len(south)} south", ok,
-                     f"{per_edge} on each edge, on the net's TopMetal2; {stray} elsewhere; from {sources_file}")
+                     f"{per_edge} on each edge, on a TopMetal2 shape of the net that reaches the die edge; "
+                     f"{stray} elsewhere; from {sources_file}")
 
 
 def density_windows(bounds, size):

@@ -40,6 +40,7 @@ export POST_FLOORPLAN_TCL = $(ENGINE_SCRIPTS)/engine_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_SCRIPTS)/engine_macros.tcl
 export POST_MACRO_PLACE_TCL = $(ENGINE_SCRIPTS)/engine_pins.tcl
 export PDN_TCL = $(ENGINE_SCRIPTS)/engine_pdn.tcl
+export POST_PDN_TCL = $(ENGINE_SCRIPTS)/engine_taps.tcl
 # TopMetal1 lanes that the partition keeps free for the trunks, in its own coordinates, from the outline file
 # that the partition's flow includes too
 include $(PROJECT_ROOT)/flow/outline.mk

@@ -92,9 +92,12 @@ define_pdn_grid -macro -name partitions -cells acq_group -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # taps, three a rail on each of the north and south edges
-# Each sits on its rail's edge strap above the trunk nearest a sixth, a half and five sixths of the width, so the
-# strap carries a tap's current only sideways to the neighbouring trunks.
-set taps [dict create VDD {} VSS {}]
+# Each rail's tap sits at the die edge beside the trunk pair nearest a sixth, a half and five sixths of the width,
+# on a TopMetal2 stub that joins the rail's edge strap, so the chip's TopMetal2 grid meets it at the outline.
+# A VSS stub has to cross the VDD edge strap, which engine_taps.tcl opens around it after pdngen.
+set stub_width 10.0
+set stub_clearance 5.0
+set ::tap_stubs {}
 foreach share {0.1667 0.5 0.8333} {
   set target [expr {$share * $die_width}]
   set best {}
@@ -103,29 +106,24 @@ foreach share {0.1667 0.5 0.8333} {
       set best [list $center $width]
     }
   }
-  lassign $best center width
-  set vdd_x [expr {$center - ($width + $trunk_spacing) / 2.0}]
-  set vss_x [expr {$center + ($width + $trunk_spacing) / 2.0}]
-  set vss_offset [expr {$edge_width + $strap_spacing}]
-  dict lappend taps VDD [list $vdd_x $south_vdd] [list $vdd_x $north_vdd]
-  dict lappend taps VSS [list $vss_x [expr {$south_vdd + $vss_offset}]] [list $vss_x [expr {$north_vdd - $vss_offset}]]
-}
-
-set toml [open $::env(RESULTS_DIR)/power_sources.toml w]
-puts $toml "# taps of the top's grid, written by flow/scripts/engine_pdn.tcl at the floorplan"
-puts $toml {[power]}
-dict for {net points} $taps {
-  set entries {}
-  foreach point $points {
-    lappend entries [format {["TopMetal2", %.2f, %.2f]} {*}$point]
+  set center [lindex $best 0]
+  set vss_x0 [expr {$center + $trunk_spacing / 2.0 + 2.0}]
+  set vdd_x1 [expr {$vss_x0 - 2.0 * $stub_clearance}]
+  set vss_reach [expr {$south_vdd + $edge_width + $strap_spacing}]
+  foreach edge {south north} {
+    if {$edge eq "south"} {
+      set vdd_y [list 0.0 $south_vdd]
+      set vss_y [list 0.0 $vss_reach]
+      set tap_y 1.0
+    } else {
+      set vdd_y [list $north_vdd $die_height]
+      set vss_y [list [expr {$die_height - $vss_reach}] $die_height]
+      set tap_y [expr {$die_height - 1.0}]
+    }
+    lappend ::tap_stubs [list VDD [expr {$vdd_x1 - $stub_width}] [lindex $vdd_y 0] $vdd_x1 [lindex $vdd_y 1] $tap_y $edge]
+    lappend ::tap_stubs [list VSS $vss_x0 [lindex $vss_y 0] [expr {$vss_x0 + $stub_width}] [lindex $vss_y 1] $tap_y $edge]
   }
-  puts $toml "sources.$net = \[[join $entries {, }]\]"
 }
-close $toml
-foreach net {VDD VSS} {
-  set vsrc [open $::env(RESULTS_DIR)/power_sources_$net.vsrc w]
-  foreach point [dict get $taps $net] {
-    puts $vsrc [format {%.2f,%.2f,10,%s} {*}$point [expr {$net eq "VDD" ? 1.2 : 0.0}]]
-  }
-  close $vsrc
-}
+set ::tap_clearance $stub_clearance
+set ::tap_edge_straps [list south [list [expr {$south_vdd - $edge_width / 2.0}] [expr {$south_vdd + $edge_width / 2.0}]] \
+  north [list [expr {$north_vdd - $edge_width / 2.0}] [expr {$north_vdd + $edge_width / 2.0}]]]
