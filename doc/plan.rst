@@ -172,6 +172,190 @@ partition's own constraints, which give it 4.0 ns of outside delay on each
 port, so the partition keeps 2.466 ns less uncertainty inside and the top
 the rest.
 
+Size of the top
+---------------
+
+The top's own logic was planned at 23,000 cells, one figure for the whole
+top that was never divided among its units. Synthesis gave 42,240 cells and
+692,923 um2 (run ``engine_signoff_3``), and that is the planned size of the
+top from here on. No unit was cut or padded towards the estimate.
+
+The top's synthesis flattens the design and names only its registers after
+their units. The cells by unit therefore come from a second synthesis run,
+``engine_units_1`` at commit ``0b9b6de``, with the same script, constraints
+and settings on two threads and every module kept for reporting
+(``tools/synth_units.tcl``). That run optimises the logic across module
+borders as the flat run does and groups the cells by module only afterwards.
+It gave 42,247 cells, seven buffers more than the flat run at module
+borders, with every other cell type in the same number, so its split holds
+for the flat netlist.
+
+.. list-table:: Cells of the top by unit at synthesis, run ``engine_units_1``
+   :header-rows: 1
+   :widths: 22 38 10 10 12 8
+
+   * - Unit
+     - Modules
+     - Cells
+     - Registers
+     - Area (um2)
+     - Share
+   * - Score unit
+     - ``score_unit``
+     - 10,383
+     - 1,239
+     - 148,534
+     - 24.6%
+   * - Score table
+     - ``score_table``
+     - 6,694
+     - 1,601
+     - 123,783
+     - 15.8%
+   * - CORDIC
+     - ``cordic`` with its clock gate
+     - 6,645
+     - 1,281
+     - 115,868
+     - 15.7%
+   * - Fit
+     - ``rate_fit`` with its clock gate
+     - 4,617
+     - 597
+     - 67,033
+     - 10.9%
+   * - Phase advance
+     - ``phase_advance``
+     - 1,010
+     - 170
+     - 16,003
+     - 2.4%
+   * - Load unit
+     - ``load_unit``
+     - 2,098
+     - 313
+     - 32,332
+     - 5.0%
+   * - Sequencer
+     - ``acq_sequencer``
+     - 909
+     - 150
+     - 14,837
+     - 2.2%
+   * - Packet link and configuration
+     - ``packet_parser``, both ``async_fifo``, both ``crossing_guard``,
+       ``config_registers`` (5,322 cells, 1,498 registers),
+       ``status_registers``, ``register_readback`` (1,556 cells), the packet
+       reset synchronizer and the connections of ``acq_control``
+     - 9,106
+     - 2,091
+     - 164,373
+     - 21.6%
+   * - BIST sequencer
+     - ``bist_sequencer`` with its synchronizer
+     - 93
+     - 27
+     - 1,897
+     - 0.2%
+   * - TAP
+     - ``tap_controller`` with its synchronizers
+     - 288
+     - 72
+     - 5,318
+     - 0.7%
+   * - Connections
+     - ``acq_engine`` itself and its core reset synchronizer
+     - 404
+     - 2
+     - 2,996
+     - 1.0%
+   * - Total
+     - 
+     - 42,247
+     - 7,543
+     - 692,974
+     - 100%
+
+Scan and the clock tree are added by the layout. They are counted in the
+final netlist of the layout that ``engine_signoff_3`` signed off, by the
+names that the flow gives the cells it adds, and in the flow's logs (7,471
+flops swapped for scan, 72 of the TAP left unscanned). Scan adds no cell but
+the twelve output gates, since each flop is replaced by its mux-D twin, and
+its area is counted at equal drive.
+
+.. list-table:: Cells added by the layout, final layout of ``engine_signoff_3``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - Synthesis
+     - 42,240
+     - 692,923
+   * - Scan, 7,471 mux-D flops in place of plain ones and 12 output gates
+     - 12
+     - 111,999
+   * - Clock tree, buffers and inverters of the three clocks and the two gated clocks
+     - 1,310
+     - 20,349
+   * - Spare groups (83) and the seven buffers of their clock chain
+     - 754
+     - 14,323
+   * - Port buffers, the sample bits' fixed buffers among them
+     - 528
+     - 6,236
+   * - Timing and electrical repair, net of the synthesis buffers it removed and the cells it resized
+     - 4,320
+     - 36,188
+   * - Final netlist of the top, without fill, decap, tap cells and antenna diodes
+     - 49,164
+     - 882,018
+
+The score unit, the score table, the CORDIC, the fit and the configuration
+registers make up 80% of the top, 33,661 cells, and alone exceed the
+estimate by 10,661 cells. The rest of the top comes to 8,586 cells, which
+the estimate could have held. What the five units must hold follows
+from the specification, and the kit has no adder cells, so every sum and
+product is built from XOR, AND-OR and inverting gates.
+
+* The score unit squares eight 20-bit correlator words a cycle, the I and Q
+  of four partitions. Each square is formed from three 10-bit products, so
+  the unit holds 24 multipliers and the adders that join them and sum the
+  tracks. It is pipelined to close in one cycle, and its registers come to
+  1,239 (488 bits of partial products, 312 of squares, 160 of input
+  words).
+* The score table keeps all 32 scores of 45 bits, 1,440 registers, each
+  written by hypothesis, and reads any one of them for the fit through a
+  45-bit 32-way multiplexer. The multiplexer, the write enables and the
+  45-bit compare for the best make up most of its other 5,093 cells.
+* The CORDIC has sixteen pipelined stages, each with two 24-bit add-subtracts
+  and a 16-bit angle add-subtract, about 1,000 adder bits, and the stage
+  registers between them (1,281 after synthesis leaves out the 70 bits of
+  the last stages that nothing reads).
+* The configuration registers hold the shadow rates, the shadow pattern and
+  the working rates, 480, 512 and 480 bits. The shadow bits are written
+  from a decoded packet address and the working rates by the copy. With the
+  30-bit read multiplexer over 32 rates, 64 pattern bytes and 16 phases in
+  ``register_readback`` and the two FIFOs of eight 16-bit words (848 and 792
+  cells), the packet link and configuration come to 9,106 cells.
+* The fit holds three 45-bit scores, forms their 46-bit sum and
+  differences, divides with a restoring divider whose 48-bit compare is
+  split over two cycles, and multiplies the 11-bit offset by the 16-bit rate
+  span.
+
+The load unit's 2,098 cells are the 280 registers of ``trk_rate`` and
+``trk_phase`` and sixteen 16-bit phase adders.
+
+The registers of the scores, the configuration and the pipelines of the
+CORDIC and the score unit alone come to 5,432 of the top's 7,543, and the
+flip-flops, every one with a reset, take 53% of the area at synthesis. An
+estimate of 23,000 cells leaves about two gates for each of the 7,543
+registers, far fewer than their writes, reads and arithmetic need. The top
+column was widened to hold the measured size (see Floorplan), and the
+sign-off limit of 46,000 cells, twice the estimate, still holds with 3,760
+cells to spare.
+
 Floorplan
 ---------
 

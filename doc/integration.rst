@@ -1,0 +1,550 @@
+Integration notes
+=================
+
+``acq_engine`` is delivered as one hard block for IHP SG13G2, timed at
+150 MHz at the slow corner (1.08 V, 125 C). It holds four instances of the
+partition ``acq_group`` with sixteen 256x32 SRAMs and the top's own logic,
+and it was signed off as a whole (``engine_signoff_3``, SIGNOFF PASS, with
+the partition's ``group_signoff_6``). The chip sees a rectangle with signal
+pins on all four edges, a supply grid on TopMetal2 and every routing layer
+blocked over its area. What the ports carry is specified in the interface
+specification, section Top-level ports.
+
+Footprint
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - 2,923.68 x 2,249.10 um (6.576 mm2), origin at the south-west corner,
+       long edge horizontal
+   * - Orientation
+     - R0 only
+   * - Abstract
+     - ``CLASS BLOCK``, obstruction over the whole outline on Metal1 to
+       TopMetal2, antenna data on every signal pin
+   * - Partitions
+     - one column at x = 40.32 um, all R0, 2,236.80 x 540.54 um each,
+       ``u_group0`` to ``u_group3`` at y = 15.12, 574.56, 1,134.00 and
+       1,693.44 um
+   * - Top's own logic
+     - a column of rows from x = 2,297.76 to 2,918.88 um over the full
+       height
+
+The edges of the ports are fixed by the specification: samples enter on
+the west edge, the tracking-loop outputs leave on the east edge, the packet
+link is on the north edge and the test pins on the south edge. The
+TopMetal2 supply straps run east-west, the layer's preferred direction, so
+a rotated block would not fit the chip's grid, and a mirrored one would
+swap the packet link and the test pins. The block must therefore be placed
+R0.
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.80 um rectangle at the outline, on Metal3 on
+the east and west edges and on Metal2 on the north and south edges. The
+samples of track t enter level with the partition that serves it, and each
+partition's 64 ``trk_phase`` bits leave level with that partition. The
+table below is generated from the final DEF by
+``python3 scripts/pin_table.py build/acq_engine/final/acq_engine.def doc/pins.rst``
+and must be made again whenever the pins move.
+
+.. include:: pins.rst
+
+Supply
+------
+
+Grid and pins
+~~~~~~~~~~~~~
+
+The block's grid is a mesh of north-south TopMetal1 trunks and east-west
+TopMetal2 straps. Each rail has 19 TopMetal2 straps of 10 um at a pitch of
+109.20 um and an edge strap of 20 um near each of the north and south
+edges, with VDD outermost. Every strap runs the full width of the block.
+The trunks are VDD and VSS pairs 4 um apart, 10 um wide in the west margin,
+18 um wide in the three lanes that the partitions keep free and 4 um wide
+in the top column. The partitions' own TopMetal1 straps join the TopMetal2
+straps through TopVia2 arrays.
+
+In the abstract each supply pin is the whole of its rail's 21 TopMetal2
+straps. In the DEF the supply pins are the ends of the straps at the west
+and east edges and the ends of the trunks at the north and south edges, as
+the supply table above lists.
+
+Taps
+~~~~
+
+Each rail is fed at six taps, three on the north edge and three on the
+south edge, where the chip's TopMetal2 grid meets the block at the outline.
+A tap is the end of a 10 um wide TopMetal2 stub that runs from the outline
+to its rail's edge strap. The VSS stubs pass through 20 um openings in the
+VDD edge strap, which lies outermost. The stubs stand beside the trunk
+pairs nearest a sixth, a half and five sixths of the width, so that a tap's
+current reaches the trunks over a short length of edge strap. The static
+drop was judged with ideal supplies at these points, 1 um inside the
+outline, and the hand-off carries them as ``lef/acq_engine_taps.toml``.
+
+.. list-table:: Taps, centre of each stub's end (um)
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - x
+     - y, south and north
+   * - VDD
+     - TopMetal2
+     - 590.92, 1,704.52, 2,442.04
+     - 1.00 and 2,248.10
+   * - VSS
+     - TopMetal2
+     - 610.92, 1,724.52, 2,462.04
+     - 1.00 and 2,248.10
+
+The chip's grid must touch each stub at the outline over its full 10 um
+width and keep TopMetal2 at least 5 um from the stubs of the other rail.
+The straps' ends at the west and east edges are also pins of their rail,
+but a feed there instead of at the taps was not analysed.
+
+Static drop and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification limits the static drop to 2% of the supply on each rail
+at 1.25 times the draw of back-to-back acquisitions, which is 1.6% at the
+draw itself. It is shared as 1.3% at the top and 0.3% in a partition,
+since the drops of the two levels add. Both figures below are static, at
+the typical corner of 1.2 V, with ideal supplies at the taps (top) or at
+the partition's TopMetal1 pins (partition).
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - VDD
+     - VSS
+   * - Top, at the workload's draw (``engine_signoff_3``)
+     - 9.04 mV, 0.75%
+     - 9.18 mV, 0.77%
+   * - Partition, at its own draw (``group_outline_1``)
+     - 1.04 mV, 0.087%
+     - 0.84 mV, 0.070%
+   * - Block, the two added, at the draw
+     - 10.08 mV, 0.84%
+     - 10.02 mV, 0.84%
+   * - Block at 1.25 times the draw
+     - 12.60 mV, 1.05%
+     - 12.53 mV, 1.04%
+   * - Specification's limit at 1.25 times the draw
+     - 24.00 mV, 2%
+     - 24.00 mV, 2%
+   * - Left within the limit at 1.25 times the draw
+     - 11.40 mV, 0.95%
+     - 11.47 mV, 0.96%
+
+The block uses about half of the specification's static drop. The rest,
+0.95% of the supply at 1.25 times the draw, is not taken by the block and
+is left to the chip for its grid up to the taps. The drop scales with the
+current, since it is static.
+
+The workload, the sustained run of back-to-back acquisitions, draws
+221.68 mW (``engine_signoff_3``), 184.7 mA per rail at 1.2 V and 230.9 mA
+at 1.25 times that. Of it, each partition takes the 43.4 mW of its own run
+(``group_signoff_6``) and the top's own logic 48.1 mW. The highest current
+density in the block's grid is 15.3% of the technology's DC limit on both
+rails, against the specification's 70% (``check-targets-engine`` in
+``signoff_release_1``).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - In the block
+     - For the chip over the block
+   * - Metal1
+     - cell rails, partition signals
+     - blocked
+   * - Metal2 to Metal5
+     - signals, and in the partitions the supply straps over the SRAMs on
+       Metal5
+     - blocked
+   * - TopMetal1
+     - top signals, supply trunks, the partitions' supply pins
+     - blocked
+   * - TopMetal2
+     - supply only, east-west straps
+     - blocked but for the supply pins
+
+The specification's routing limits allow no signal above TopMetal1 and no
+supply above TopMetal2 in the block. Signal pins are on Metal2 and Metal3
+at the outline, so the chip's wires meet them from outside the block.
+
+Clocks
+------
+
+The block has three clocks, each from its own pin, asynchronous to each
+other. The chip's clocks need no phase relation, because every crossing is
+inside the block, through two-stage synchronizers, a handshake built on
+them, or an asynchronous FIFO with Gray pointers, and each crossing path is
+bounded by the shorter period of its two clocks. The uncertainty is 200 ps
+for setup and 50 ps for hold on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 32
+
+   * - Clock
+     - func, mbist
+     - shift
+     - Mean arrival, slow and fast
+     - Logic
+   * - ``clk_core``
+     - 6.666 ns (150 MHz)
+     - 40 ns, from the tester
+     - 1.89 and 0.81 ns
+     - capture, replay, lanes, scoring, fit, CORDIC, load, BIST, packet
+       parser, the core side of both FIFOs, the partitions
+   * - ``clk_pkt``
+     - 10 ns (100 MHz)
+     - 40 ns, from the tester
+     - 0.42 and 0.18 ns
+     - packet link ports and the link side of both FIFOs
+   * - ``clk_tap``
+     - 50 ns (20 MHz)
+     - 50 ns
+     - 0.72 and 0.30 ns
+     - test access port only, off the scan chains
+
+The mean arrival is the mean delay from the clock pin to the block's
+registers of that clock in the final layout, taken in the functional mode
+with the flow's extracted parasitics (run ``engine_clock_1``, at commit
+``0b9b6de`` on the layout signed off in ``engine_signoff_3``). Sign-off
+drives each clock pin with ``sg13g2_buf_4``.
+
+Port budgets
+------------
+
+Each budget is the part of the period that lies outside the block. It is
+counted from the mean arrival of the port's clock at the block's registers,
+not from the clock pin. An input must therefore arrive at its pin no later
+than the budget after the clock edge as the block's registers see it, and
+an output is valid at its pin the budget before the next such edge. The
+chip must either time its side with the block's Liberty views, which give
+each port's timing from its clock pin, or clock its own registers on these
+ports at the block's mean arrival above, about 1.9 ns after the clock pin
+at the slow corner. Counted from the clock pin instead, the budgets would
+be wrong by that latency in both directions. An output would be taken as
+valid about 1.9 ns before it is, and an input would be taken as free to
+change about 1.9 ns before the block's registers have captured it. The
+second is the hazard at the ``fe_`` pins, whose hold margin is small.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 13 13 12 20
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input, max
+     - Output, max
+     - Min
+     - Driver and load
+   * - ``fe_``
+     - west
+     - ``clk_core``
+     - 2.7 ns
+     - 
+     - 0.0 ns
+     - ``sg13g2_buf_4``, 10 fF
+   * - ``trk_``
+     - east
+     - ``clk_core``
+     - 
+     - 3.0 ns
+     - 0.0 ns
+     - 20 fF
+   * - ``pkt_``
+     - north
+     - ``clk_pkt``
+     - 5.0 ns
+     - 5.0 ns
+     - 0.0 ns
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``test_``
+     - south
+     - ``clk_tap`` (TAP pins), ``clk_core`` and ``clk_pkt`` (scan pins)
+     - 20 ns
+     - 20 ns
+     - 0.0 ns
+     - ``sg13g2_buf_4``, 20 fF
+
+The minimum delay of 0.0 ns means an input must hold its value until the
+block's mean clock arrival, and an output does not change before it. The
+smallest hold margin of the block is 71 ps at the fast corner, on
+``fe_sample`` into the partitions (``engine_signoff_3``), so the front end
+must hold its samples at least until that arrival. The test budget of
+20 ns belongs to the shift period of 40 ns. In func and mbist the scan
+inputs are not captured and the scan outputs are held low. Scan port 35
+carries the ``clk_pkt`` chain and is timed on that clock, the other scan
+ports on ``clk_core``. The resets carry no budget. Each is bounded only by
+one period of its own domain from its pin to the synchronizers.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, so its clock must run for the release to take effect. The
+partitions take the top's synchronized core reset. With ``test_mode`` high
+the synchronizers are bypassed and each pin acts directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Pin
+     - Domain
+     - Release
+   * - ``rst_core_n``
+     - ``clk_core``
+     - The core leaves reset at the second rising ``clk_core`` edge after
+       the pin rises. ``fe_sync`` is first accepted in the cycle before the
+       third edge. The configuration returns to its defaults, committed.
+   * - ``rst_pkt_n``
+     - ``clk_pkt``
+     - The link side leaves reset through its synchronizer. The link
+       opens, and ``pkt_rx_ready`` and ``pkt_tx_valid`` may rise, only once
+       both the packet and the core domain are out of reset and each side
+       has seen the other.
+   * - ``rst_tap_n``
+     - ``clk_tap``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected.
+
+The resets may be released in any order. ``pkt_rx_ready`` and
+``pkt_tx_valid`` stay low while either the packet or the core domain is in
+reset, and a word that the controller offers before the link opens is held
+by the handshake and taken once ``pkt_rx_ready`` rises. A reset of one
+domain alone leaves the others running. Its outcome for each domain is
+specified in the interface specification, section Clocks, resets and
+modes. In shift mode the tester holds ``rst_core_n`` and ``rst_pkt_n``
+high. A chip that does not use the TAP can hold ``rst_tap_n`` low, which
+keeps the TAP in Test-Logic-Reset, where it starts nothing.
+
+Modes and test pins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 12 50
+
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - ``test_mbist``
+     - Use
+   * - func
+     - 0
+     - 0
+     - 0
+     - acquisition, memory BIST started by packet or TAP
+   * - shift
+     - 1
+     - 1
+     - 0
+     - scan shift at 25 MHz on ``clk_core`` and ``clk_pkt``, resets held
+       high
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - memory BIST at the core clock, started by packet or TAP, every SRAM
+       given to its BIST engine
+
+``test_mode``, ``test_scan_en`` and ``test_mbist`` are static and are
+never registered in the block, so the chip must hold them for the whole of
+a mode. ``test_mode`` high also bypasses the reset synchronizers and
+enables every clock gate. A chip that uses neither scan nor memory BIST
+mode ties all three low. The scan outputs are low while ``test_mode`` is
+low. The TAP pins (``test_tms``, ``test_tdi``, ``test_tdo`` with
+``clk_tap`` and ``rst_tap_n``) follow IEEE 1149.1 and work in every mode. ``test_tdo`` changes on the falling
+edge of ``clk_tap`` and has no high-impedance state.
+
+Scan chains
+-----------
+
+The block has 36 chains of mux-D flops, each of one clock domain, with scan
+input ``test_scan_in[k]`` and output ``test_scan_out[k]``. The 72 flops of
+the TAP are not scanned. Lengths are those of the final layouts, and
+``check-scan-engine-final`` shifted through every chain of the final
+netlist with no mismatch (``signoff_release_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Owner
+     - Clock
+     - Flops per chain
+   * - 6k to 6k+4, k = 0 to 3
+     - ``u_group<k>``
+     - ``clk_core``
+     - 755
+   * - 6k+5, k = 0 to 3
+     - ``u_group<k>``
+     - ``clk_core``
+     - 752
+   * - 24 to 33
+     - top
+     - ``clk_core``
+     - 659
+   * - 34
+     - top
+     - ``clk_core``
+     - 657
+   * - 35
+     - top
+     - ``clk_pkt``
+     - 224
+
+A pattern load takes 755 shift cycles, 30.2 us at 25 MHz. The tester must
+pulse ``clk_pkt`` with ``clk_core`` while it shifts, because chain 35 holds
+the packet domain's flops.
+
+Memory BIST
+-----------
+
+Each partition has one March C- engine for its four SRAMs, and the top's
+BIST sequencer starts all four and collects their results. A run is granted
+in the cycle after the start when the datapath is idle. ``bist_done`` is
+set 2,570 ``clk_core`` cycles after the grant (17.1 us at 150 MHz), and
+``bist_pass`` with it if no SRAM failed. A start during capture or replay
+aborts that acquisition, a start during the tail waits for its load, and
+BIST destroys the captured samples. The full rules are in the interface
+specification, section Memory BIST.
+
+.. list-table:: By packet
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Step
+     - Words to the block
+     - Reply and meaning
+   * - Start
+     - ``0xC000``
+     - BIST command (opcode 4), no payload
+   * - Poll status
+     - ``0xD001``
+     - READ of STATUS. The reply is ``0xD001`` and two payload words with
+       value bits 14:0 and 29:15. Bit 2 is ``bist_busy``, bit 3
+       ``bist_done``, bit 4 ``bist_pass``.
+   * - Read fail flags
+     - ``0xD002``
+     - READ of BIST_FAIL. Bit t is the fail flag of the SRAM of track t,
+       valid when ``bist_done`` is set.
+
+.. list-table:: By the test access port
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Step
+     - Instruction
+     - Data register
+   * - Start
+     - BIST_CTRL, ``1000``
+     - 1 bit. Update-DR with 1 starts BIST.
+   * - Read the result
+     - BIST_STATUS, ``1001``
+     - 18 bits captured as {fail[15:0], bist_done, bist_busy}, bit 0
+       (``bist_busy``) shifted out first. The fail bits read zero until the
+       synchronized ``bist_done`` is high.
+
+The status reaches the TAP through synchronizers, two to three
+``clk_tap`` cycles late. Starts from the packet link and the TAP together
+give one run. Memory BIST passed on all sixteen SRAMs, started by packet
+and by the TAP, in simulation of the final netlists (``check-bist-final``
+in ``signoff_release_1``).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff`` from the final
+databases of both levels, and rebuilds no layout. ``make handoff-check``
+checks them. ``MANIFEST`` names the commit they were made at, whether the
+working tree was clean, and the SHA-256 checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - Contents
+   * - ``gds/acq_engine.gds``
+     - the block's GDS with the four partitions merged and metal and Activ
+       fill. GatPoly has no fill shapes, since the cells' poly meets its
+       density.
+   * - ``lef/acq_engine.lef``
+     - abstract, the supply pins on the TopMetal2 straps
+   * - ``lef/acq_engine_taps.toml``
+     - the six taps of each rail
+   * - ``netlist/acq_engine.v``, ``netlist/acq_group.v``
+     - final netlists of the top and the partition, each written from its
+       final database
+   * - ``netlist/acq_engine_combined.v``
+     - both in one file
+   * - ``netlist/acq_engine_blackbox.v``
+     - the top with ``acq_group`` as an empty module with its ports
+   * - Liberty
+     - the block's timing views at the slow, typical and fast corners
+   * - SPEF
+     - parasitics of the top and of the partition at each extraction
+       corner
+   * - SDC
+     - standalone constraints of each mode, func, shift and mbist
+   * - ``MANIFEST``
+     - commit, tree state and checksums
+
+.. list-table:: Release hand-off
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Run
+     - **[placeholder: release_1_0, not yet run]**
+   * - Commit in ``MANIFEST``
+     - **[placeholder: from release_1_0]**
+   * - ``make handoff-check``
+     - **[placeholder: result of release_1_0]**
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - What it rests on
+   * - Power, 221.68 mW
+     - activity from the workload run without cell delays, so glitches are
+       left out, and each partition is counted at its own run's 43.4 mW
+   * - Static drop of each level
+     - ideal supplies at the taps or the partition's pins, at the typical
+       corner and the workload's power above
+   * - Drop of the block
+     - the sum of the two levels' worst drops, which need not lie at one
+       place, so an upper bound of the measured figures
+   * - Drop and current at 1.25 times the draw
+     - the figures at the draw scaled by 1.25
+   * - Mean clock arrival
+     - the flow's own extraction of the final layout, not sign-off's
+   * - Drop with a feed at the straps' west and east ends
+     - not measured (see Taps)
