@@ -5,6 +5,10 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+
+# The port budgets' reference register is picked from the clock arrivals when the constraints are read, so the
+# parasitics come first; they are read again after the constraints, which set the ports' loads.
+read_spef $::env(SPEF)
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
