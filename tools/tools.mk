@@ -28,6 +28,10 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$
 # layout pictures and DEF reading
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# extraction of the hand-off parasitics, by the open extractor that sign-off runs: the router's own extraction
+# gave 12% more wire capacitance than sign-off's on the same layout
+EXTRACT_CMD = openroad -no_init -no_splash -exit
+
 # simulation and equivalence
 SIM_EXE ?= poppy
 SIM_CMD = $(SIM_EXE) sim
