@@ -101,6 +101,11 @@ equiv-engine: $(BUILD)/verif/netlist/acq_engine_6_final.v
 # the top's synthesis and layout targets (engine-synth, engine-floorplan, engine-place)
 -include flow/acq_engine/engine.mk
 
+# hand-off views of acq_engine for chip integration, and their checks, in build/handoff
+HANDOFF := $(BUILD)/handoff
+-include flow/handoff/physical.mk
+-include flow/handoff/timing.mk
+
 # layout, through the flow's stages, each saved under build/LEVEL/results
 # The flow would synthesize again on every call, so its netlist and constraints are handed over here and marked
 # old (-o); a new netlist or SDC removes 1_synth.odb, and a changed hook removes the database of its stage, so
@@ -256,10 +261,12 @@ check-bist-netlist:
 GROUP_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_group
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
+# SIGNOFF_RELEASE=--release judges both levels by the release bars, with nothing open
+SIGNOFF_RELEASE ?=
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine
 SIGNOFF_STEPS ?= group-final engine-final signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
   check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing check-antenna-group \
-  check-antenna-engine
+  check-antenna-engine handoff handoff-check
 
 .PHONY: signoff signoff-run-group signoff-run-engine check-scan-group-final check-scan-engine-final check-bist-final \
   check-targets-group check-targets-engine check-flat-timing
@@ -268,10 +275,10 @@ signoff:
 	LOG_DIR=$(BUILD)/signoff/steps scripts/ci.sh $(SIGNOFF_STEPS)
 
 signoff-run-group:
-	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(GROUP_SIGNOFF_OUT)
+	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(GROUP_SIGNOFF_OUT)
 
 signoff-run-engine:
-	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ENGINE_SIGNOFF_OUT)
+	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(ENGINE_SIGNOFF_OUT)
 
 check-scan-group-final:
 	$(MAKE) check-scan-group SCAN_STAGE=6_final

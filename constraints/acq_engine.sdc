@@ -31,7 +31,11 @@ if {$shift} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# a timing view of the top leaves its clock pins undriven, or the driver would count into every arc
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists timing_view] || !$timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core clk_pkt clk_tap}]
+}
 set_load 0.010 [get_ports fe_*]
 set_load 0.020 [get_ports {trk_* pkt_* test_*}]
 set_max_fanout 8 [current_design]

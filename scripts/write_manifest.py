@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import subprocess
+import sys
+from pathlib import Path
+
+
+def git(repository, *arguments):
+    return subprocess.run(["git", "-C", str(repository), *arguments], check=True, capture_output=True,
+                          text=True).stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="list every hand-off file with its checksum and the commit")
+    parser.add_argument("--root", required=True, help="hand-off folder")
+    parser.add_argument("--repository", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    commit = git(args.repository, "rev-parse", "HEAD").strip()
+    changed = git(args.repository, "status", "--porcelain").splitlines()
+
+    root = Path(args.root)
+    out = Path(args.out)
+    temporary = out.with_name(out.name + ".tmp")
+    left_out = {out.resolve(), temporary.resolve()}
+    files = sorted(path for path in root.rglob("*") if path.is_file() and path.resolve() not in left_out)
+    if not files:
+        sys.exit(f"write_manifest: {root} holds no file")
+
+    # sha256sum -c reads the lines after the first two
+    lines = [f"commit {commit}", f"tree {'dirty' if changed else 'clean'}"]
+    for path in files:
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        lines.append(f"{digest.hexdigest()}  {path.relative_to(root)}")
+
+    temporary.write_text("\n".join(lines) + "\n")
+    temporary.replace(out)
+    print(f"write_manifest: {len(files)} files, commit {commit[:12]}, tree {lines[1].split()[1]}"
+          + (f" ({len(changed)} paths changed)" if changed else ""))
+
+
+if __name__ == "__main__":
+    main()
