@@ -189,3 +189,23 @@ are named by their plusargs.
      - The numerator is S(b+1) - S(b-1).
      - Every bench run checks the loaded rate against the true rate within
        a third of a grid step.
+   * - IM-5
+     - high
+     - The partitions cleared their working pattern at a core reset and
+       received the default pattern only with a committed shadow set, so
+       an acquisition after a reset and an uncommitted write ran on a zero
+       pattern and loaded a wrong rate and phases.
+     - The partitions' working pattern resets to the default pattern of the
+       reset table, bytes 0x33.
+     - ``test=uncommitted``, writes without a commit before the first
+       acquisition after a reset, then a commit.
+   * - IM-6
+     - high
+     - The supply taps lay on the edge straps inside the outline, with the
+       VSS strap behind the VDD strap on TopMetal2, so the chip's grid could
+       reach no VSS tap across the abstract's obstruction.
+     - Each tap is the end of a TopMetal2 stub from the outline to its
+       rail's edge strap, the VSS stubs through openings in the VDD strap.
+     - ``check-targets-engine`` (every tap on a shape of its net that
+       reaches the die edge) and ``handoff-check`` (taps on the LEF's
+       supply pins), with static drop at sign-off fed at the stub ends.

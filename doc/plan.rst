@@ -423,7 +423,9 @@ top and 0.3% in a partition. Each partition has Metal1 rails, Metal5 straps
 over its SRAMs crossing their Metal4 supply pins, and vertical TopMetal1
 straps that are its supply pins. The top's grid is a mesh of north-south
 TopMetal1 trunks and east-west TopMetal2 straps, fed from six taps per rail,
-three on the north edge and three on the south. The trunks run the full
+three on the north edge and three on the south. Each tap is the end of a
+TopMetal2 stub at the outline, where the chip's grid meets it, and the VSS
+stubs pass through openings in the outer VDD edge strap. The trunks run the full
 height in TopMetal1 lanes that every partition leaves free at the same
 positions. Their widths come from the drop budget and are then checked
 against 70% of the technology's current-density limit.
