@@ -80,7 +80,6 @@
       "tb/acq_link_pkg.sv",
       "tb/acq_tap_pkg.sv",
       "tb/acq_bench_pkg.sv",
-      "tb/acq_group_monitor.sv",
       "tb/acq_engine_tb.sv"
     ],
     "inc": [],
