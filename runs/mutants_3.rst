@@ -1,5 +1,5 @@
-Mutants: partition port checks
-==============================
+Mutants: the pattern reset, stronger reset and BIST runs, and a port monitor taken out
+=====================================================================================
 
 The pattern reset
 -----------------
@@ -31,33 +31,27 @@ is 100% of lines and 98.3% of branches at the partition, 98.9% and 98.4% at the 
 Testbench changes
 -----------------
 
-A port monitor (``tb/acq_group_monitor.sv``) is bound into every ``acq_group`` instance. Its checks come
-from the interface specification, section Partition interface, and the partition description, sections
-Pass pipeline, Results, Memory BIST and Reset and test:
-
-* every status and stream output (``res_*``, ``bist_busy``, ``bist_done``, ``bist_fail``) is low as soon as
-  the reset is asserted and while it lasts, since every output is driven by a register that the reset
-  clears asynchronously;
-* ``res_capture_done`` exactly 1,026 cycles after an accepted ``grp_sync``, ``res_pass_done`` exactly 1,035
-  cycles after an accepted ``ctl_pass_start``, and neither at any other time;
-* a pass stream of 16 words in the cycles after ``res_pass_done`` with ``res_best`` low, a best stream of
-  four words with ``res_best`` high from the third cycle after ``ctl_best_read``, the best words equal to the
-  copied lane's words of its pass, and no word outside these streams except in the two cycles after
-  ``ctl_abort`` or ``bist_start``, when a word already on its way may still leave;
-* after an accepted ``bist_start``, ``bist_busy`` high and ``bist_done`` low in cycles 3 to 2,567,
-  ``bist_done`` high and ``bist_busy`` low in cycle 2,568 with the fail flags of the run's stuck SRAM, and
-  both held until the next start.
-
-Cases that the documents leave open (a request in the last cycles of a capture or pass, a copy in the cycle
-before a pass end, the start of a best stream held back by a pass stream) are not judged. Two runs were
-changed so that the monitor sees the cases the survivors need:
+Two runs were changed so that the cases the survivors need occur:
 
 * ``resets``: the core reset falls while ``res_pass_done`` of the second pass is high, and the first
   acquisition after the reset has its true rate at hypothesis 3 (0.3 of a step above it);
-* ``bist_fault``: a core reset at the end, with the stuck SRAM's fail flag held.
+* ``bist_fault``: a core reset at the end, with the stuck SRAM's fail flag held, and the status and fail
+  register read after it.
 
-The top's mutants check simulates a flattened top with no ``acq_group`` instance, so the monitor takes part
-only in the top's bench and coverage runs and in every run at the partition level.
+A port monitor (``tb/acq_group_monitor.sv``) was also written and bound into every ``acq_group`` instance.
+It checked, from the interface specification (section Partition interface) and the partition description,
+that status and stream outputs are low through a reset, the exact cycles of ``res_capture_done`` and
+``res_pass_done``, the result stream's words and order, and the BIST's busy, done and fail timing. In
+``mutants_3_group`` it caught partition 27, 30 and 105 and made the three mutants that hung before (4, 21,
+92) fail instead. It was taken out at ``6a91e76``. Sign-off's design check does not let the bench reach
+inside the design, and the CI run of ``8ca8eec`` failed it on the bind::
+
+    FAIL  design       13 of 14 items passed, 1 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/acq_group_monitor.sv:360 bind acq_group
+
+``mutants_3_group`` and ``mutants_3_engine`` above were made with the monitor in place, so their counts for
+the partition are not those of the release. The counts without it are in the last column of the table of
+counts.
 
 Survivors
 ---------
@@ -77,14 +71,15 @@ Survivors
        the partition's inputs come only from the top, so no run can send such a read.
    * - partition 27
      - ``rtl/acq_group.sv:257``, ``bist_fail`` without its reset
-     - Killed in ``bist_fault`` by the reset check. From the all-ones start of the mutants check:
-       ``BENCH FAIL: 0.001 us acq_engine_tb.dut.u_group0.u_port_monitor: reset asserted: ... fail 1111``.
-       From a zeros start the new reset at the end of the run catches it:
-       ``BENCH FAIL: 62.788 us acq_engine_tb.dut.u_group2.u_port_monitor: reset asserted: ... fail 0010``.
+     - Survives in the release run. The stale flags show at the partition's ports only between the reset's
+       assertion and the next BIST start, and the top takes the fail flags only when a BIST run ends. The
+       port monitor caught it (``BENCH FAIL: 62.788 us acq_engine_tb.dut.u_group2.u_port_monitor: reset
+       asserted: ... fail 0010``), but the bench may not reach the partition's ports.
    * - partition 30
      - ``rtl/march_engine.sv:96``, a constant bit in the RUN state's encoding
-     - Killed in ``bist_fault`` (also ``bist``, ``resets``, ``sync``) by the BIST timing check:
-       ``BENCH FAIL: 0.543 us acq_engine_tb.dut.u_group0.u_port_monitor: cycle 5 of BIST: busy 1 done 1``.
+     - Survives in the release run. It raises the partition's ``bist_done`` 2,566 cycles early while
+       ``bist_busy`` is still high, and the top's sequencer acts on done only with busy low. The port monitor
+       caught it (``cycle 5 of BIST: busy 1 done 1``).
    * - partition 96 (control)
      - ``rtl/lane.sv:79``, ``pass_begin`` inverted
      - Killed in ``resets`` by the load check against the model:
@@ -94,10 +89,9 @@ Survivors
      - Survives, for the reason given for 15: it shows only when a pass end meets a best stream.
    * - partition 105 (control)
      - ``rtl/acq_group.sv:257``, ``res_pass_done`` without its reset
-     - Killed in ``bist_fault`` by the reset check. From the all-ones start:
-       ``BENCH FAIL: 0.001 us acq_engine_tb.dut.u_group0.u_port_monitor: reset asserted: ... pass_done 1 ...``.
-       From a zeros start the reset in ``resets`` catches it:
-       ``BENCH FAIL: 21.283 us acq_engine_tb.dut.u_group0.u_port_monitor: reset asserted: ... pass_done 1 ...``.
+     - Survives in the release run. The stale flag shows at the partition's port only during a reset, and
+       the top reads it only during replay. The port monitor caught it (``BENCH FAIL: 21.283 us
+       acq_engine_tb.dut.u_group0.u_port_monitor: reset asserted: ... pass_done 1 ...``).
    * - partition 106 (control)
      - ``rtl/lane.sv:55``, lane 2's ``clock_enable`` stuck at 1
      - Survives, not proved. ``tools/mutant_equiv.sh lane_clock_enable`` compares the partition with this
@@ -110,8 +104,7 @@ Survivors
      - Survives. After a BIST start ``u_group1`` sends up to 16 more words. The top frames every stream by
        ``u_group0``'s ``res_valid`` and ``res_best`` alone, ``u_group0`` sends nothing after the start, and
        the top sends no request to the partitions in the 2,570 cycles of the run, so no port of the top
-       changes. The monitor's stream check would see these words at the partition's ports, but the top's
-       mutants check has no partition instance.
+       changes.
    * - top 8
      - ``rtl/lane_horner.sv:43``, ``copy_i_bit`` without its reset
      - Survives. After a reset its stale value moves down the pipeline beside strobes that the reset
@@ -148,15 +141,19 @@ redrawn in both runs. 98 (``rtl/score_unit.sv:66``, ``word_best`` never reset) w
 ``engine_0`` and set aside by the RAM rule in ``mutants_3_engine``, redrawn either way. Nothing in the
 project changed the draw.
 
-The monitor's checks were seen to fail on the partition's mutants, each as the first failure of its run:
-the reset check on 4, 27 and 105, the capture and pass timing on 6, 17, 19 and 29, the stream on 2, 22, 104
-and 110, and the BIST timing and fail flags on 18, 21, 28, 30, 91, 92, 94, 101, 102 and 108 (for example
-``BENCH FAIL: 14.302 us acq_engine_tb.dut.u_group0.u_port_monitor: result word fec07 0050f (best 0) with no
-stream due`` for 2). ``tools/mutant_equiv.sh bist_fail_reset``, the reset of ``bist_fail`` left out
-(partition 27), fails as it must, with the difference at ``bist_fail[0]``.
+The monitor's checks were seen to fail on the partition's mutants while it was in place, each as the
+first failure of its run: the reset check on 4, 27 and 105, the capture and pass timing on 6, 17, 19 and 29,
+the stream on 2, 22, 104 and 110, and the BIST timing and fail flags on 18, 21, 28, 30, 91, 92, 94, 101, 102
+and 108. ``tools/mutant_equiv.sh bist_fail_reset``, the reset of ``bist_fail`` left out (partition 27),
+fails as it must, with the difference at ``bist_fail[0]``, since the flags differ at the partition's ports
+during a later reset.
 
 Counts
 ------
+
+The last column comes from the CI run of ``6a91e76`` (function checks, ``--only
+lock,design,bench,coverage,mutants``), the testbench of the release; the release run's own counts are in
+its record.
 
 .. list-table:: Caught of those drawn (hung counts as caught)
    :header-rows: 1
@@ -164,37 +161,43 @@ Counts
    * - Level
      - Draw
      - Before (``group_0``, ``engine_0``)
-     - After (``mutants_3_group``, ``mutants_3_engine``)
+     - With the monitor (``mutants_3_group``, ``mutants_3_engine``)
+     - Without it, ``6a91e76``
      - Bar
    * - ``acq_group``
      - all
      - 27 of 30, 2 of them by a hang
      - 29 of 30
+     - 27 of 30 (15, 27, 30 survive)
      - 26 of 30
    * - ``acq_group``
      - control
      - 16 of 20, 1 of them by a hang
      - 18 of 20
+     - 17 of 20 (97, 105, 106 survive)
      - 14 of 20
    * - ``acq_engine``
      - all
      - 26 of 30
      - 26 of 30
+     - 26 of 30 (3, 8, 17, 24 survive)
      - 26 of 30
    * - ``acq_engine``
      - control
      - 19 of 20
      - 19 of 20
+     - 19 of 20 (108 survives)
      - 14 of 20
 
-The three mutants that hung before (4, 21, 92) now fail on the monitor's reset and BIST checks within 18 us
-of simulated time.
+Of the partition's survivors, the stronger ``resets`` run kills 96 through the top's ports. 27, 30 and 105
+need the partition's ports, which only the monitor saw.
 
 Not checked
 -----------
 
-Gate-level runs of the changed testbench (the sign-off gatesim check) were not run. The proofs for 106 and
+The sign-off gatesim check passed on the testbench with the monitor at both levels, on the layouts of
+``87d69f4``; the release run repeats it without the monitor. The proofs for 106 and
 8 were undecided, and undecided is not counted as equivalent. The proof for 106 ran before the script had
 its third mutant and its ``UNSET_REGISTERS`` option, with the job file that the script writes now.
-Both final runs used ``-j 2`` beside the proofs. Partition 15, 97 and 106 and top 3, 8, 17, 24 and
-108 remain weaknesses of the bench as listed above.
+Both runs with the monitor used ``-j 2`` beside the proofs. Partition 15, 27, 30, 97, 105 and 106 and
+top 3, 8, 17, 24 and 108 remain weaknesses of the bench as listed above.

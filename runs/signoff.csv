@@ -1,28 +1,28 @@
 name,figure,value
 acq_engine,bench_acq_latency_cycles,8389
-acq_engine,cell_area_um2,882199
+acq_engine,cell_area_um2,882194
 acq_engine,core_area_um2,6.47446e+06
 acq_engine,die_area_um2,6.57565e+06
 acq_engine,excepted_endpoints,756
 acq_engine,exceptions,13
-acq_engine,hold_slack_ns,0.07123
+acq_engine,hold_slack_ns,0.064977
 acq_engine,max_delays_ns,106.666
 acq_engine,period_ns,6.666
 acq_engine,power_mw,221.684
-acq_engine,setup_slack_ns,0.560859
+acq_engine,setup_slack_ns,0.390946
 acq_engine,synth_cells,42240
 acq_engine,timed_endpoints,62490
-acq_engine,wire_length_um,2.51811e+06
+acq_engine,wire_length_um,2.43991e+06
 acq_group,bench_acq_latency_cycles,8389
-acq_group,cell_area_um2,586548
+acq_group,cell_area_um2,588223
 acq_group,core_area_um2,1.18705e+06
 acq_group,die_area_um2,1.20908e+06
 acq_group,excepted_endpoints,0
 acq_group,exceptions,4
-acq_group,hold_slack_ns,0.090992
+acq_group,hold_slack_ns,0.080847
 acq_group,period_ns,6.666
-acq_group,power_mw,43.3954
-acq_group,setup_slack_ns,0.758042
-acq_group,synth_cells,29789
+acq_group,power_mw,42.9718
+acq_group,setup_slack_ns,0.65573
+acq_group,synth_cells,29859
 acq_group,timed_endpoints,37430
-acq_group,wire_length_um,1.57396e+06
+acq_group,wire_length_um,1.57788e+06
