@@ -25,6 +25,12 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_CMD = $(PNR_EXE) -threads $(THREADS) -exit
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
+# static timing by the open timer that sign-off runs, for the hand-off slack check: on an output whose budget
+# counts from a reference register, the router's timer takes that register's early clock arrival with
+# reconvergence credit where sign-off takes its late arrival, 61 ps apart at the fast corner of one layout
+STA_EXE ?= sta
+STA_CMD = $(STA_EXE) -no_splash -exit
+
 # layout pictures and DEF reading
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
