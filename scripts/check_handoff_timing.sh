@@ -29,7 +29,7 @@ corner_views() {
 start=$(date +%s)
 failed=0
 if [ "$check" = slack ]; then
-  : "${REFERENCE:?report.json of a sign-off run}"
+  : "${REFERENCE:?report.json of a sign-off run}" "${TIMER:?the timer command of the slack sessions}"
   if [ ! -f "$REFERENCE" ]; then
     echo "FAIL missing $REFERENCE"
     exit 1
@@ -49,7 +49,7 @@ if [ "$check" = slack ]; then
           constraints=(SDC=constraints/acq_engine.sdc MODE=$mode)
         fi
         env LIBS="$(corner_libs $corner) $(corner_views $corner)" NETLIST=$TOP_NETLIST SPEF=$SPEF_DIR/acq_engine_$corner.spef \
-          "${constraints[@]}" timeout 900 $PNR scripts/check_handoff_timing.tcl > "$log" 2>&1
+          "${constraints[@]}" timeout 900 $TIMER scripts/check_handoff_timing.tcl > "$log" 2>&1
         status=$?
         grep "^SLACK " "$log" | while read -r _ name value; do
           printf '%s\t%s\t%s\t%s\t%s\n' "$source" "$mode" "$corner" "$name" "$value"

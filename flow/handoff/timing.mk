@@ -1,6 +1,7 @@
 # sessions, modes and corners
 HANDOFF_TIMING_THREADS ?= 4
 HANDOFF_TIMING_PNR = $(PNR_EXE) -threads $(HANDOFF_TIMING_THREADS) -exit
+HANDOFF_TIMING_STA = $(STA_CMD) -threads $(HANDOFF_TIMING_THREADS)
 HANDOFF_TIMING_MODES := func shift mbist
 HANDOFF_TIMING_CORNERS := slow typ fast
 HANDOFF_TIMING_ENGINE_RESULTS := $(BUILD)/acq_engine/results/ihp-sg13g2/acq_engine/base
@@ -73,7 +74,7 @@ $(HANDOFF)/lib/acq_engine_%.lib: $(HANDOFF_TIMING_NETLISTS) $(HANDOFF)/spef/acq_
 # checks of the views
 # slack: the final netlist with the hand-off constraints and parasitics, each mode and corner, within 2% of
 # sign-off's slack in the report that HANDOFF_TIMING_REFERENCE names, and each port's slack within the same share of its
-# slack with the project's own constraints in the same timer. ports: the Liberty view's checks and
+# slack with the project's own constraints in the same timer, the open timer that sign-off runs. ports: the Liberty view's checks and
 # clock-to-output delays at each port within HANDOFF_TIMING_PORT_TOLERANCE of flat timing. The reset inputs are bounded
 # by set_max_delay -ignore_clock_latency, and the clk_core paths to pkt_rx_ready and pkt_tx_valid by a
 # set_max_delay, not by register checks, so those arcs are not compared. The port tolerance allows for the view's
@@ -83,6 +84,7 @@ HANDOFF_TIMING_REFERENCE ?= $(BUILD)/signoff/acq_engine/report.json
 HANDOFF_TIMING_PORT_TOLERANCE ?= 0.025
 HANDOFF_TIMING_PORT_SKIP ?= rst_* pkt_rx_ready:clk_core pkt_tx_valid:clk_core
 HANDOFF_TIMING_CHECK = HANDOFF=$(HANDOFF) WORK=$(BUILD)/handoff_check/timing PNR="$(HANDOFF_TIMING_PNR)" \
+  TIMER="$(HANDOFF_TIMING_STA)" \
   TOP_NETLIST=$(word 1,$(HANDOFF_TIMING_NETLISTS)) PARTITION_NETLIST=$(word 2,$(HANDOFF_TIMING_NETLISTS)) \
   LIBS_SLOW="$(HANDOFF_TIMING_FLAT_LIBS_slow)" LIBS_TYP="$(HANDOFF_TIMING_FLAT_LIBS_typ)" LIBS_FAST="$(HANDOFF_TIMING_FLAT_LIBS_fast)" \
   VIEWS_SLOW=$(HANDOFF_TIMING_GROUP_RESULTS)/acq_group_slow.lib VIEWS_TYP=$(HANDOFF_TIMING_GROUP_RESULTS)/acq_group_typ.lib \
