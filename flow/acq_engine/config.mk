@@ -64,6 +64,9 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 # Every port that switches gets a buffer; the floorplan places the sample ports' own, in the west margin.
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_SCRIPTS)/engine_scan_stitch.tcl
+# each port's own buffer stands at its pin, so that no port net runs across the block
+export PRE_DETAIL_PLACE_TCL = $(ENGINE_SCRIPTS)/engine_port_buffers.tcl
+export PORT_BUFFERS_KEEP = test_scan_en
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The top's cells fill 59% of the column's rows once the flops are scan flops; at 0.75 global routing
