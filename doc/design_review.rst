@@ -209,3 +209,16 @@ are named by their plusargs.
      - ``check-targets-engine`` (every tap on a shape of its net that
        reaches the die edge) and ``handoff-check`` (taps on the LEF's
        supply pins), with static drop at sign-off fed at the stub ends.
+   * - IM-7
+     - medium
+     - Global placement pulled the top's port buffers towards their loads,
+       up to 1.7 mm from the scan input pins, so those port nets carried
+       290 fF of wire. The hand-off Liberty view gives a port net as one
+       pin capacitance, and its checks at ``test_scan_in[21]`` and ``[23]``
+       differed from flat timing by up to 34 ps.
+     - Each port's own buffer is placed beside its pin before detailed
+       placement; the scan enable's buffer, the root of its tree, stays
+       where placement puts it.
+     - ``handoff-check`` (the view's port arcs against flat timing within
+       25 ps), failing on the layout before the change (run
+       ``release_rc_1``).
