@@ -4,8 +4,9 @@ Integration notes
 ``acq_engine`` is delivered as one hard block for IHP SG13G2, timed at
 150 MHz at the slow corner (1.08 V, 125 C). It holds four instances of the
 partition ``acq_group`` with sixteen 256x32 SRAMs and the top's own logic,
-and it was signed off as a whole (``engine_signoff_3``, SIGNOFF PASS, with
-the partition's ``group_signoff_6``). The chip sees a rectangle with signal
+and it was signed off as a whole in release 1.0 (run ``release_1_0``:
+``engine_release_1``, SIGNOFF PASS by the release bars, with the partition's
+``group_release_1``). The chip sees a rectangle with signal
 pins on all four edges, a supply grid on TopMetal2 and every routing layer
 blocked over its area. What the ports carry is specified in the interface
 specification, section Top-level ports.
@@ -127,37 +128,37 @@ the partition's TopMetal1 pins (partition).
    * - Item
      - VDD
      - VSS
-   * - Top, at the workload's draw (``engine_signoff_3``)
-     - 9.04 mV, 0.75%
-     - 9.18 mV, 0.77%
-   * - Partition, at its own draw (``group_outline_1``)
-     - 1.04 mV, 0.087%
-     - 0.84 mV, 0.070%
+   * - Top, at the workload's draw (``engine_release_1``)
+     - 11.39 mV, 0.949%
+     - 10.97 mV, 0.914%
+   * - Partition, at its own draw (``group_release_1``)
+     - 1.13 mV, 0.094%
+     - 1.12 mV, 0.093%
    * - Block, the two added, at the draw
-     - 10.08 mV, 0.84%
-     - 10.02 mV, 0.84%
+     - 12.52 mV, 1.04%
+     - 12.08 mV, 1.01%
    * - Block at 1.25 times the draw
-     - 12.60 mV, 1.05%
-     - 12.53 mV, 1.04%
+     - 15.65 mV, 1.30%
+     - 15.10 mV, 1.26%
    * - Specification's limit at 1.25 times the draw
      - 24.00 mV, 2%
      - 24.00 mV, 2%
    * - Left within the limit at 1.25 times the draw
-     - 11.40 mV, 0.95%
-     - 11.47 mV, 0.96%
+     - 8.35 mV, 0.70%
+     - 8.90 mV, 0.74%
 
-The block uses about half of the specification's static drop. The rest,
-0.95% of the supply at 1.25 times the draw, is not taken by the block and
-is left to the chip for its grid up to the taps. The drop scales with the
+The block uses about 65% of the specification's static drop. The rest,
+0.70% of the supply on VDD and 0.74% on VSS at 1.25 times the draw, is not
+taken by the block and is left to the chip for its grid up to the taps. The drop scales with the
 current, since it is static.
 
 The workload, the sustained run of back-to-back acquisitions, draws
-221.68 mW (``engine_signoff_3``), 184.7 mA per rail at 1.2 V and 230.9 mA
-at 1.25 times that. Of it, each partition takes the 43.4 mW of its own run
-(``group_signoff_6``) and the top's own logic 48.1 mW. The highest current
-density in the block's grid is 15.3% of the technology's DC limit on both
-rails, against the specification's 70% (``check-targets-engine`` in
-``signoff_release_1``).
+220.74 mW (``engine_release_1``), 184.0 mA per rail at 1.2 V and 229.9 mA
+at 1.25 times that. Of it, each partition takes the 42.97 mW of its own run
+(``group_release_1``) and the top's own logic 48.85 mW. The highest current
+density in the block's grid is 29.2% of the technology's DC limit, on a
+VDD Metal1 segment, and 22.3% on VSS, on a TopMetal2 tap stub, against the
+specification's 70% (``check-targets-engine`` in ``release_1_0``).
 
 Routing layers
 --------------
@@ -209,24 +210,27 @@ for setup and 50 ps for hold on every clock.
    * - ``clk_core``
      - 6.666 ns (150 MHz)
      - 40 ns, from the tester
-     - 1.89 and 0.81 ns
+     - 2.13 and 0.89 ns
      - capture, replay, lanes, scoring, fit, CORDIC, load, BIST, packet
        parser, the core side of both FIFOs, the partitions
    * - ``clk_pkt``
      - 10 ns (100 MHz)
      - 40 ns, from the tester
-     - 0.42 and 0.18 ns
+     - 0.52 and 0.22 ns
      - packet link ports and the link side of both FIFOs
    * - ``clk_tap``
      - 50 ns (20 MHz)
      - 50 ns
-     - 0.72 and 0.30 ns
+     - 0.83 and 0.35 ns
      - test access port only, off the scan chains
 
-The mean arrival is the mean delay from the clock pin to the block's
-registers of that clock in the final layout, taken in the functional mode
-with the flow's extracted parasitics (run ``engine_clock_1``, at commit
-``0b9b6de`` on the layout signed off in ``engine_signoff_3``). Sign-off
+The mean arrival is the mean delay from the clock pin to the top's own
+rising-edge registers of that clock in the final layout (7,413 on
+``clk_core``, 224 on ``clk_pkt`` and 71 on ``clk_tap``), the arrival that
+the port budgets count from. It was taken with the flow's extracted
+parasitics, one corner a session, in the func and shift modes, which give
+the same figures (run ``engine_clock_2``: ``scripts/clock_arrival.tcl`` on
+the final database of ``release_1_0``). Sign-off
 drives each clock pin with ``sg13g2_buf_4``.
 
 Port budgets
@@ -239,11 +243,11 @@ than the budget after the clock edge as the block's registers see it, and
 an output is valid at its pin the budget before the next such edge. The
 chip must either time its side with the block's Liberty views, which give
 each port's timing from its clock pin, or clock its own registers on these
-ports at the block's mean arrival above, about 1.9 ns after the clock pin
+ports at the block's mean arrival above, about 2.1 ns after the clock pin
 at the slow corner. Counted from the clock pin instead, the budgets would
 be wrong by that latency in both directions. An output would be taken as
-valid about 1.9 ns before it is, and an input would be taken as free to
-change about 1.9 ns before the block's registers have captured it. The
+valid about 2.1 ns before it is, and an input would be taken as free to
+change about 2.1 ns before the block's registers have captured it. The
 second is the hazard at the ``fe_`` pins, whose hold margin is small.
 
 .. list-table::
@@ -288,8 +292,9 @@ second is the hazard at the ``fe_`` pins, whose hold margin is small.
 
 The minimum delay of 0.0 ns means an input must hold its value until the
 block's mean clock arrival, and an output does not change before it. The
-smallest hold margin of the block is 71 ps at the fast corner, on
-``fe_sample`` into the partitions (``engine_signoff_3``), so the front end
+smallest hold margin of the block is 66 ps at the fast corner, on the
+TAP's synchronizers, and every path from an ``fe_sample`` pin has at least
+108 ps (``engine_release_1``, ``runs/worst_paths_2.rst``), so the front end
 must hold its samples at least until that arrival. The test budget of
 20 ns belongs to the shift period of 40 ns. In func and mbist the scan
 inputs are not captured and the scan outputs are held low. Scan port 35
@@ -384,7 +389,7 @@ The block has 36 chains of mux-D flops, each of one clock domain, with scan
 input ``test_scan_in[k]`` and output ``test_scan_out[k]``. The 72 flops of
 the TAP are not scanned. Lengths are those of the final layouts, and
 ``check-scan-engine-final`` shifted through every chain of the final
-netlist with no mismatch (``signoff_release_1``).
+netlist with no mismatch (``release_1_0``).
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +475,7 @@ The status reaches the TAP through synchronizers, two to three
 ``clk_tap`` cycles late. Starts from the packet link and the TAP together
 give one run. Memory BIST passed on all sixteen SRAMs, started by packet
 and by the TAP, in simulation of the final netlists (``check-bist-final``
-in ``signoff_release_1``).
+in ``release_1_0``).
 
 Hand-off views
 --------------
@@ -518,11 +523,19 @@ working tree was clean, and the SHA-256 checksum of every file.
    * - Item
      - Value
    * - Run
-     - **[placeholder: release_1_0, not yet run]**
+     - ``release_1_0`` (``runs/release_1_0.rst``)
    * - Commit in ``MANIFEST``
-     - **[placeholder: from release_1_0]**
+     - ``2004c7f``, "tree dirty" only by the three pictures that the run
+       itself redraws under ``doc/images``
    * - ``make handoff-check``
-     - **[placeholder: result of release_1_0]**
+     - FAIL on one item: LEF, manifest, GDS and Liberty port arcs pass
+       (worst arc difference 6.3 ps against flat timing), and every slack
+       lies within 2% of sign-off's (largest difference 1.8 ps); shift's
+       fast-corner setup slack with the hand-off constraints is 1.7 ps
+       under that with the project's own constraints in the same timer,
+       over the check's 1 ps bound: one file serves all three corners,
+       so each port budget's reference register is the one nearest the
+       clock's mean arrival over the three, not at each corner alone
 
 Estimates
 ---------
@@ -533,9 +546,9 @@ Estimates
 
    * - Figure
      - What it rests on
-   * - Power, 221.68 mW
+   * - Power, 220.74 mW
      - activity from the workload run without cell delays, so glitches are
-       left out, and each partition is counted at its own run's 43.4 mW
+       left out, and each partition is counted at its own run's 42.97 mW
    * - Static drop of each level
      - ideal supplies at the taps or the partition's pins, at the typical
        corner and the workload's power above

@@ -24,3 +24,7 @@ group_signoff_5,2026-12-22,acq_group,signoff,0.758,0.00,0.091,0,0,,,ea0cacd
 engine_signoff_2,2026-12-22,acq_engine,signoff,0.561,0.00,0.071,0,0,,,ea0cacd
 group_signoff_6,2026-12-22,acq_group,signoff,0.758,0.00,0.091,0,0,,,1dfe7ab
 engine_signoff_3,2026-12-22,acq_engine,signoff,0.561,0.00,0.071,0,0,,,1dfe7ab
+group_release_rc_1,2026-12-22,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,64fecf1
+engine_release_rc_1,2026-12-22,acq_engine,signoff,0.391,0.00,0.065,0,0,42240,882194,64fecf1
+group_release_1,2026-12-22,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,2004c7f
+engine_release_1,2026-12-22,acq_engine,signoff,0.324,0.00,0.066,0,0,42240,880910,2004c7f
