@@ -5,11 +5,11 @@ acq_engine,core_area_um2,6.47446e+06
 acq_engine,die_area_um2,6.57565e+06
 acq_engine,excepted_endpoints,756
 acq_engine,exceptions,13
-acq_engine,hold_slack_ns,0.064977
+acq_engine,hold_slack_ns,0.065574
 acq_engine,max_delays_ns,106.666
 acq_engine,period_ns,6.666
 acq_engine,power_mw,221.684
-acq_engine,setup_slack_ns,0.390946
+acq_engine,setup_slack_ns,0.32385
 acq_engine,synth_cells,42240
 acq_engine,timed_endpoints,62490
 acq_engine,wire_length_um,2.43991e+06
