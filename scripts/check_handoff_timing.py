@@ -224,7 +224,8 @@ def core_period(path):
 
 def compare_slack(arguments):
     """Each mode, corner and side within 2% of sign-off's slack, or of a tenth of the core period where the slack
-    is smaller than that tenth; within 1 ps of the project's own constraints in the same timer; and each port's
+    is smaller than that tenth; against the project's own constraints in the same timer, within 1 ps plus the
+    largest arrival difference between the two constraints' reference registers at that corner; and each port's
     slack within the same 2% of its slack with the project's constraints."""
     figures = json.load(open(arguments.report)).get("figures", {})
     failed = False
@@ -240,7 +241,10 @@ def compare_slack(arguments):
         except ValueError:
             return None
 
-    print("mode   corner check   sign-off  hand-off  difference  tolerance       project  difference")
+    offsets = reference_offsets(arguments.references)
+    if offsets is None:
+        return False
+    print("mode   corner check   sign-off  hand-off  difference  tolerance       project  difference   bound")
     periods = {mode: core_period(f"{arguments.sdc_dir}/acq_engine_{mode}.sdc") for mode in ("func", "shift", "mbist")}
     for mode in ("func", "shift", "mbist"):
         period = periods[mode]
@@ -259,7 +263,11 @@ def compare_slack(arguments):
                 difference = value - reference
                 verdict = "ok" if abs(difference) <= tolerance else "FAIL"
                 source = value - project
-                if abs(source) > 0.001:
+                # A hand-off file keeps one reference register a clock for all corners, where the project's
+                # constraints take each corner's own, so a port budget moves by the two registers' arrival
+                # difference; beyond that, 1 ps for the timer's rounding.
+                bound = 0.001 + offsets[(mode, corner)]
+                if abs(source) > bound:
                     verdict += ", FAIL against the project's constraints"
                 # sign-off judges slack at the slow and fast corners only; the typical figures are printed
                 if corner not in arguments.judged and verdict != "ok":
@@ -267,7 +275,7 @@ def compare_slack(arguments):
                 else:
                     failed |= verdict != "ok"
                 print(f"{mode:6} {corner:6} {check:5} {reference:9.4f} {value:9.4f} {difference * 1000:+9.1f} ps "
-                      f"{tolerance * 1000:7.1f} ps {project:9.4f} {source * 1000:+7.1f} ps  {verdict}")
+                      f"{tolerance * 1000:7.1f} ps {project:9.4f} {source * 1000:+7.1f} ps {bound * 1000:5.1f} ps  {verdict}")
     ports = {}
     for row in rows:
         if row["check"].startswith("port_"):
@@ -307,6 +315,44 @@ def compare_slack(arguments):
     return not failed
 
 
+def reference_offsets(path):
+    """{(mode, corner): seconds}: the largest difference, over the three clocks and the early and late arrival,
+    between the reference registers of the hand-off constraints and of the project's, or None where a session
+    gave no reference register."""
+    rows = list(csv.DictReader(open(path), delimiter="\t"))
+    found = {}
+    for row in rows:
+        key = (row["mode"], row["corner"], row["clock"])
+        if key + (row["source"],) in found:
+            print(f"FAIL {' '.join(key)}: two reference registers of the {row['source']} constraints")
+            return None
+        try:
+            found[key + (row["source"],)] = (row["pin"], float(row["early"]), float(row["late"]))
+        except ValueError:
+            print(f"FAIL {' '.join(key)}: unread arrival {row['early']}:{row['late']}")
+            return None
+    offsets = {}
+    failed = False
+    for mode in ("func", "shift", "mbist"):
+        for corner in ("slow", "typ", "fast"):
+            offset = 0.0
+            for clock in ("clk_core", "clk_pkt", "clk_tap"):
+                handoff = found.get((mode, corner, clock, "handoff"))
+                project = found.get((mode, corner, clock, "project"))
+                if handoff is None or project is None:
+                    print(f"FAIL {mode} {corner} {clock}: no reference register read from "
+                          f"{'the hand-off' if handoff is None else 'the project'} session")
+                    failed = True
+                    continue
+                difference = max(abs(handoff[1] - project[1]), abs(handoff[2] - project[2]))
+                if handoff[0] != project[0]:
+                    print(f"reference {mode} {corner} {clock}: hand-off {handoff[0]}, project {project[0]}, "
+                          f"arrival {difference * 1000:.1f} ps apart")
+                offset = max(offset, difference)
+            offsets[(mode, corner)] = offset
+    return None if failed else offsets
+
+
 def unconstrained(value):
     try:
         return abs(float(value)) > 1e20
@@ -328,6 +374,7 @@ ports.add_argument("--verbose", action="store_true")
 slack = commands.add_parser("slack")
 slack.add_argument("--report", required=True)
 slack.add_argument("--results", required=True)
+slack.add_argument("--references", required=True)
 slack.add_argument("--sdc-dir", required=True)
 slack.add_argument("--judged", nargs="+", default=["slow", "fast"], help="corners whose slack sign-off judges")
 arguments = parser.parse_args()

@@ -35,7 +35,9 @@ if [ "$check" = slack ]; then
     exit 1
   fi
   results=$WORK/slack.tsv
+  references=$WORK/references.tsv
   printf 'source\tmode\tcorner\tcheck\tslack\n' > "$results"
+  printf 'source\tmode\tcorner\tclock\tpin\tearly\tlate\n' > "$references"
   # One session a mode and corner, as sign-off times them, with the partitions by their own Liberty views as
   # there. The project's constraints, with the helper, are timed alike, so that a difference between the two
   # constraints is told apart from one between this timer and sign-off's.
@@ -54,6 +56,9 @@ if [ "$check" = slack ]; then
         grep "^SLACK " "$log" | while read -r _ name value; do
           printf '%s\t%s\t%s\t%s\t%s\n' "$source" "$mode" "$corner" "$name" "$value"
         done >> "$results"
+        grep "^REFERENCE " "$log" | while read -r _ clock pin early late; do
+          printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$source" "$mode" "$corner" "$clock" "$pin" "$early" "$late"
+        done >> "$references"
         grep "^PORT " "$log" | while read -r _ port setup hold; do
           printf '%s\t%s\t%s\tport_setup %s\t%s\n' "$source" "$mode" "$corner" "$port" "$setup"
           printf '%s\t%s\t%s\tport_hold %s\t%s\n' "$source" "$mode" "$corner" "$port" "$hold"
@@ -65,7 +70,7 @@ if [ "$check" = slack ]; then
       done
     done
   done
-  python3 scripts/check_handoff_timing.py slack --report "$REFERENCE" --results "$results" --sdc-dir "$SDC_DIR" || failed=1
+  python3 scripts/check_handoff_timing.py slack --report "$REFERENCE" --results "$results" --references "$references" --sdc-dir "$SDC_DIR" || failed=1
 elif [ "$check" = ports ]; then
   : "${SKIP:?}" "${TOLERANCE:?}"
   skips=()

@@ -74,7 +74,10 @@ $(HANDOFF)/lib/acq_engine_%.lib: $(HANDOFF_TIMING_NETLISTS) $(HANDOFF)/spef/acq_
 # checks of the views
 # slack: the final netlist with the hand-off constraints and parasitics, each mode and corner, within 2% of
 # sign-off's slack in the report that HANDOFF_TIMING_REFERENCE names, and each port's slack within the same share of its
-# slack with the project's own constraints in the same timer, the open timer that sign-off runs. ports: the Liberty view's checks and
+# slack with the project's own constraints in the same timer, the open timer that sign-off runs. Each mode's worst
+# slack is also held to its figure with the project's constraints in that timer, within 1 ps plus the arrival
+# difference at that corner between the two constraints' reference registers: a hand-off file keeps one register
+# a clock for all three corners, the project's constraints take each corner's own. ports: the Liberty view's checks and
 # clock-to-output delays at each port within HANDOFF_TIMING_PORT_TOLERANCE of flat timing. The reset inputs are bounded
 # by set_max_delay -ignore_clock_latency, and the clk_core paths to pkt_rx_ready and pkt_tx_valid by a
 # set_max_delay, not by register checks, so those arcs are not compared. The port tolerance allows for the view's
