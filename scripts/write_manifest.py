@@ -16,10 +16,19 @@ def main():
     parser.add_argument("--root", required=True, help="hand-off folder")
     parser.add_argument("--repository", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--drawn", action="append", default=[],
+                        help="a folder of the work tree that the build itself writes (the layout pictures); "
+                             "changes there do not make the tree dirty, and are listed in the log")
     args = parser.parse_args()
 
     commit = git(args.repository, "rev-parse", "HEAD").strip()
-    changed = git(args.repository, "status", "--porcelain").splitlines()
+    status = git(args.repository, "status", "--porcelain", "--untracked-files=all").splitlines()
+    drawn = [line for line in status if any(line[3:].startswith(folder.rstrip("/") + "/") for folder in args.drawn)]
+    changed = [line for line in status if line not in drawn]
+    for line in drawn:
+        print(f"write_manifest: drawn by the build, not counted: {line[3:]}")
+    for line in changed:
+        print(f"write_manifest: changed in the work tree: {line[3:]}")
 
     root = Path(args.root)
     out = Path(args.out)

@@ -69,7 +69,7 @@ $(HANDOFF)/netlist/acq_engine_blackbox.v: $(HANDOFF)/netlist/acq_engine.v $(HAND
 
 # The timing views come from handoff-timing; with that target missing or failing, no manifest is written.
 handoff: handoff-physical handoff-timing
-	python3 scripts/write_manifest.py --root $(HANDOFF) --repository $(PROJECT_ROOT) --out $(HANDOFF)/MANIFEST
+	python3 scripts/write_manifest.py --root $(HANDOFF) --repository $(PROJECT_ROOT) --drawn doc/images --out $(HANDOFF)/MANIFEST
 
 handoff-check: handoff-check-physical handoff-check-timing
 
