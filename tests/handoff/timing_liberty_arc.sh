@@ -24,7 +24,7 @@ print(f"damaged: the first cell_rise table of trk_phase[12] in {path}, times 1.1
 SCRIPT
 
 # the port check must fail on that port
-LIBERTY_DIR=$PWD/$work make -s handoff-check-timing ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
+LIBERTY_DIR=$PWD/$work make -s handoff-check-timing HANDOFF_TIMING_WORK=$PWD/$work/check ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
   > "$work/check.log" 2>&1
 grep '^slow\|^FAIL slow\|^ports' "$work/check.log"
 if grep -q '^FAIL slow trk_phase\[12\] clk_core output_' "$work/check.log"; then

@@ -15,7 +15,7 @@ echo "damaged: $changed trk_ budgets in $work/acq_engine_func.sdc"
 [ "$changed" -gt 0 ] || exit 1
 
 # the slack check must fail against the project's constraints
-SDC_DIR=$PWD/$work make -s handoff-check-timing ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
+SDC_DIR=$PWD/$work make -s handoff-check-timing HANDOFF_TIMING_WORK=$PWD/$work/check ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
   > "$work/check.log" 2>&1
 grep '^func ' "$work/check.log"
 if grep -q '^func   slow   setup .*FAIL against the project' "$work/check.log"; then

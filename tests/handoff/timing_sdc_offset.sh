@@ -17,7 +17,7 @@ echo "damaged: $changed clk_tap budgets in $work/acq_engine_shift.sdc"
 [ "$changed" -gt 0 ] || exit 1
 
 # the slack check must fail against the project's constraints, and stay within 2% of sign-off's slack
-SDC_DIR=$PWD/$work make -s handoff-check-timing ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
+SDC_DIR=$PWD/$work make -s handoff-check-timing HANDOFF_TIMING_WORK=$PWD/$work/check ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
   > "$work/check.log" 2>&1
 grep '^shift ' "$work/check.log"
 if grep -q '^shift  fast   setup .* ok, FAIL against the project' "$work/check.log"; then

@@ -15,7 +15,7 @@ python3 flow/scripts/handoff_spef_corner.py $handoff/spef/acq_engine_slow.spef "
   --capacitance 1.3 --corner damaged || exit 1
 
 # the slack check must fail against sign-off
-SPEF_DIR=$PWD/$work make -s handoff-check-timing ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
+SPEF_DIR=$PWD/$work make -s handoff-check-timing HANDOFF_TIMING_WORK=$PWD/$work/check ${HANDOFF_TIMING_REFERENCE:+HANDOFF_TIMING_REFERENCE=$HANDOFF_TIMING_REFERENCE} \
   > "$work/check.log" 2>&1
 grep ' slow ' "$work/check.log"
 if grep -q '^func   slow   setup .* FAIL' "$work/check.log"; then
