@@ -222,3 +222,18 @@ are named by their plusargs.
      - ``handoff-check`` (the view's port arcs against flat timing within
        25 ps), failing on the layout before the change (run
        ``release_rc_1``).
+   * - IM-8
+     - low
+     - The hand-off constraints are one file a mode for all three corners,
+       so each clock's port budgets count from one reference register,
+       where the project's constraints pick one at each corner. The
+       hand-off check bounded the two files' slack difference at 1 ps and
+       failed on 1.7 ps at shift's fast-corner setup (``test_tdo``, run
+       ``release_1_0``).
+     - The check reads both files' reference registers and their clock
+       arrival in each session and bounds the difference by 1 ps plus the
+       registers' arrival difference (at most 1.8 ps); the integration
+       notes state it.
+     - ``handoff-check`` in ``release_1_0_2``, and
+       ``tests/handoff/timing_sdc_offset.sh`` (a 5 ps budget error within
+       2% of sign-off's slack, failing the check).

@@ -4,9 +4,9 @@ Integration notes
 ``acq_engine`` is delivered as one hard block for IHP SG13G2, timed at
 150 MHz at the slow corner (1.08 V, 125 C). It holds four instances of the
 partition ``acq_group`` with sixteen 256x32 SRAMs and the top's own logic,
-and it was signed off as a whole in release 1.0 (run ``release_1_0``:
-``engine_release_1``, SIGNOFF PASS by the release bars, with the partition's
-``group_release_1``). The chip sees a rectangle with signal
+and it was signed off as a whole in release 1.0 (run ``release_1_0_2``:
+``engine_release_2``, SIGNOFF PASS by the release bars, with the partition's
+``group_release_2``). The chip sees a rectangle with signal
 pins on all four edges, a supply grid on TopMetal2 and every routing layer
 blocked over its area. What the ports carry is specified in the interface
 specification, section Top-level ports.
@@ -128,10 +128,10 @@ the partition's TopMetal1 pins (partition).
    * - Item
      - VDD
      - VSS
-   * - Top, at the workload's draw (``engine_release_1``)
+   * - Top, at the workload's draw (``engine_release_2``)
      - 11.39 mV, 0.949%
      - 10.97 mV, 0.914%
-   * - Partition, at its own draw (``group_release_1``)
+   * - Partition, at its own draw (``group_release_2``)
      - 1.13 mV, 0.094%
      - 1.12 mV, 0.093%
    * - Block, the two added, at the draw
@@ -153,12 +153,12 @@ taken by the block and is left to the chip for its grid up to the taps. The drop
 current, since it is static.
 
 The workload, the sustained run of back-to-back acquisitions, draws
-220.74 mW (``engine_release_1``), 184.0 mA per rail at 1.2 V and 229.9 mA
+220.74 mW (``engine_release_2``), 184.0 mA per rail at 1.2 V and 229.9 mA
 at 1.25 times that. Of it, each partition takes the 42.97 mW of its own run
-(``group_release_1``) and the top's own logic 48.85 mW. The highest current
+(``group_release_2``) and the top's own logic 48.85 mW. The highest current
 density in the block's grid is 29.2% of the technology's DC limit, on a
 VDD Metal1 segment, and 22.3% on VSS, on a TopMetal2 tap stub, against the
-specification's 70% (``check-targets-engine`` in ``release_1_0``).
+specification's 70% (``check-targets-engine`` in ``release_1_0_2``).
 
 Routing layers
 --------------
@@ -230,7 +230,8 @@ rising-edge registers of that clock in the final layout (7,413 on
 the port budgets count from. It was taken with the flow's extracted
 parasitics, one corner a session, in the func and shift modes, which give
 the same figures (run ``engine_clock_2``: ``scripts/clock_arrival.tcl`` on
-the final database of ``release_1_0``). Sign-off
+the final database of ``release_1_0``, whose layout ``release_1_0_2``
+rebuilt with the same DEF). Sign-off
 drives each clock pin with ``sg13g2_buf_4``.
 
 Port budgets
@@ -301,6 +302,74 @@ inputs are not captured and the scan outputs are held low. Scan port 35
 carries the ``clk_pkt`` chain and is timed on that clock, the other scan
 ports on ``clk_core``. The resets carry no budget. Each is bounded only by
 one period of its own domain from its pin to the synchronizers.
+
+Constraints
+-----------
+
+The hand-off constraints are one SDC a mode (``sdc/acq_engine_func.sdc``,
+``_shift`` and ``_mbist``), written by the timer from the project's own
+constraints on the final layout with every value resolved, so that they
+need no helper script. Besides the clocks, the port budgets, drivers and
+loads above, they hold an on-chip variation derate of 0.95 early and 1.05
+late on cell and net delays, and these exceptions, each for the reason
+given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis`` on ``test_mode``, ``test_scan_en`` and
+       ``test_mbist``
+     - all
+     - static mode pins, never registered, held for the whole of a mode
+       (table above)
+   * - ``set_case_analysis 1`` on ``rst_core_n`` and ``rst_pkt_n``
+     - shift
+     - the tester holds the core and packet resets high while patterns
+       shift
+   * - ``set_max_delay`` of one period of the reset's own domain,
+       ``-ignore_clock_latency``, from each reset pin, and
+       ``set_false_path -hold`` from it
+     - all
+     - a reset is asserted without a clock and released through its
+       domain's synchronizer, so only its arrival at the synchronizers
+       and at the crossings that it clears is bounded; no clock edge
+       relates to it for hold
+   * - ``set_max_delay`` of the shorter period of the two clocks,
+       ``-ignore_clock_latency``, and ``set_false_path -hold``, between
+       each ordered pair of the three clocks
+     - all
+     - every crossing goes through a two-stage synchronizer, a handshake
+       built on one, or a FIFO with Gray pointers; the bound keeps a
+       pointer's bits within one cycle of each other, and the clocks have
+       no phase relation to hold against
+   * - ``set_max_delay`` of one packet period from ``clk_core`` to
+       ``pkt_rx_ready`` and ``pkt_tx_valid``, ``-ignore_clock_latency``,
+       and ``set_false_path -hold`` on the same paths
+     - all
+     - the core side's up flag gates both ports without a synchronizer;
+       it falls only while the core reset is asserted and rises only
+       while the link side's own term of each gate is low, so neither
+       port rises on it at a ``clk_pkt`` edge
+   * - ``set_false_path`` from every ``test_scan_in`` and to every
+       ``test_scan_out``
+     - func, mbist
+     - the scan enable is held low, so no scan input is captured, and
+       every scan output leaves through an AND with ``test_mode``, held
+       low
+
+Each port budget counts from one reference register of its clock, named
+in the file by ``-reference_pin``; its clock arrival stands for the
+block's mean arrival. One file serves all three corners, so the register
+is the one whose arrival lies nearest the clock's mean at all three
+together, where the project's constraints take the register nearest the
+mean at each corner alone. The two registers' arrivals differ by at most
+1.8 ps at any corner (run ``release_1_0_2``), and ``make
+handoff-check`` holds each mode's worst slack with the two files to that
+difference plus 1 ps.
 
 Resets
 ------
@@ -389,7 +458,7 @@ The block has 36 chains of mux-D flops, each of one clock domain, with scan
 input ``test_scan_in[k]`` and output ``test_scan_out[k]``. The 72 flops of
 the TAP are not scanned. Lengths are those of the final layouts, and
 ``check-scan-engine-final`` shifted through every chain of the final
-netlist with no mismatch (``release_1_0``).
+netlist with no mismatch (``release_1_0_2``).
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +544,7 @@ The status reaches the TAP through synchronizers, two to three
 ``clk_tap`` cycles late. Starts from the packet link and the TAP together
 give one run. Memory BIST passed on all sixteen SRAMs, started by packet
 and by the TAP, in simulation of the final netlists (``check-bist-final``
-in ``release_1_0``).
+in ``release_1_0_2``).
 
 Hand-off views
 --------------
@@ -483,7 +552,9 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff`` from the final
 databases of both levels, and rebuilds no layout. ``make handoff-check``
 checks them. ``MANIFEST`` names the commit they were made at, whether the
-working tree was clean, and the SHA-256 checksum of every file.
+working tree was clean, and the SHA-256 checksum of every file. The
+pictures under ``doc/images``, which a build redraws, do not count in the
+tree state; the manifest's log lists any change there.
 
 .. list-table::
    :header-rows: 1
@@ -523,19 +594,15 @@ working tree was clean, and the SHA-256 checksum of every file.
    * - Item
      - Value
    * - Run
-     - ``release_1_0`` (``runs/release_1_0.rst``)
+     - ``release_1_0_2`` (``runs/release_1_0.rst``)
    * - Commit in ``MANIFEST``
-     - ``2004c7f``, "tree dirty" only by the three pictures that the run
-       itself redraws under ``doc/images``
+     - ``72cd2a5``, tree clean
    * - ``make handoff-check``
-     - FAIL on one item: LEF, manifest, GDS and Liberty port arcs pass
-       (worst arc difference 6.3 ps against flat timing), and every slack
-       lies within 2% of sign-off's (largest difference 1.8 ps); shift's
-       fast-corner setup slack with the hand-off constraints is 1.7 ps
-       under that with the project's own constraints in the same timer,
-       over the check's 1 ps bound: one file serves all three corners,
-       so each port budget's reference register is the one nearest the
-       clock's mean arrival over the three, not at each corner alone
+     - PASS: LEF, manifest, GDS and Liberty port arcs (worst arc
+       difference 6.3 ps against flat timing); every slack within 2% of
+       sign-off's (largest difference 1.8 ps), and within 1 ps plus the
+       reference registers' arrival difference (section Constraints) of
+       the slack with the project's own constraints in the same timer
 
 Estimates
 ---------

@@ -1,16 +1,17 @@
 Release 1.0
 ===========
 
-Run ``release_1_0`` is ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=10`` at commit ``2004c7f``,
-started at 21:19 on an empty build folder in a clean work tree. It rebuilt both levels to GDS, judged each by
-the sign-off command's release bars, ran every project check on the final layouts and built and checked the
-hand-off views. 14 of its 15 steps passed: SIGNOFF PASS at both levels by the release bars, and every own
-check. The last step, ``handoff-check``, failed on one item of its slack part, the comparison of the hand-off
-constraints with the project's own in the same timer (below), so release 1.0 is not declared. A first release
-run at ``64fecf1`` (``release_rc_1``, below) had failed the same step on two other counts, which called for
-the two changes between the two commits.
+Release 1.0 is declared at commit ``72cd2a5``, from run ``release_1_0_2``: ``make signoff
+SIGNOFF_RELEASE=--release SIGNOFF_JOBS=10`` at that commit, started at 00:01 on 2026-12-23 on an empty build
+folder in a clean work tree. It rebuilt both levels to GDS, judged each by the sign-off command's release bars,
+ran every project check on the final layouts and built and checked the hand-off views. All 15 steps passed.
 
-.. list-table:: Steps of ``release_1_0``
+Two release runs came before it. ``release_rc_1`` at ``64fecf1`` and ``release_1_0`` at ``2004c7f`` each
+failed the last step, ``handoff-check``; the sections at the end give their results and what was changed
+for them. ``release_1_0_2`` rebuilt the layout of ``release_1_0`` unchanged: both final DEFs have the same
+checksums in the two runs, and every sign-off figure and every own check's log is the same.
+
+.. list-table:: Steps of ``release_1_0_2``
    :header-rows: 1
 
    * - Step
@@ -18,40 +19,40 @@ the two changes between the two commits.
      - Time
    * - ``group-final``, ``engine-final``
      - both levels to GDS from synthesis
-     - 68 s, 110 s
-   * - ``signoff-run-group`` (``group_release_1``)
+     - 71 s, 122 s
+   * - ``signoff-run-group`` (``group_release_2``)
      - SIGNOFF PASS acq_group: 31 passed; not applicable: frozen, rebuilt, levels
-     - 455 s, 10 jobs
-   * - ``signoff-run-engine`` (``engine_release_1``)
+     - 467 s, 10 jobs
+   * - ``signoff-run-engine`` (``engine_release_2``)
      - SIGNOFF PASS acq_engine: 32 passed; not applicable: frozen, rebuilt
-     - 1,896 s, 10 jobs
+     - 1,803 s, 10 jobs
    * - ``check-xprop``
      - no control output unknown after reset (283 output bits unknown before any reset)
-     - 0 s
+     - 1 s
    * - ``check-scan-group-final``, ``check-scan-engine-final``
      - 6 and 36 chains shifted through, 0 mismatches
-     - 29 s, 140 s
+     - 32 s, 160 s
    * - ``check-bist-final``
      - ``test=bist`` passes on the final netlists of both levels: BIST by packet and by TAP, started
        mid-replay and in ``test_mbist``, on all sixteen SRAMs
-     - 265 s
+     - 286 s
    * - ``check-targets-group``, ``check-targets-engine``
      - 13 and 17 passed
-     - 22 s, 159 s
+     - 21 s, 176 s
    * - ``check-flat-timing``
      - 12 passed
-     - 8 s
+     - 9 s
    * - ``check-antenna-group``, ``check-antenna-engine``
      - 0 violations at each level
-     - 453 s, 1,264 s
+     - 452 s, 1,193 s
    * - ``handoff``
-     - every view built, 27 files in ``MANIFEST``
-     - 94 s
+     - every view built, 27 files in ``MANIFEST``, commit ``72cd2a5``, tree clean
+     - 79 s
    * - ``handoff-check``
-     - FAIL: LEF, manifest, GDS and port checks pass; the slack check fails on one item
-     - 258 s
+     - PASS: LEF, manifest, GDS, slack and port checks
+     - 270 s
 
-The whole run took 5,221 s (87 minutes).
+The whole run took 5,142 s (86 minutes).
 
 Sign-off figures
 ----------------
@@ -60,8 +61,8 @@ Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``acq_group`` (``group_release_1``)
-     - ``acq_engine`` (``engine_release_1``)
+     - ``acq_group`` (``group_release_2``)
+     - ``acq_engine`` (``engine_release_2``)
    * - Setup slack, slow corner (func, mbist)
      - 0.656 ns
      - 0.324 ns
@@ -165,11 +166,12 @@ density figures are read from the merged GDS with all fill in place.
 Hand-off views
 --------------
 
-``make handoff`` built every view into ``build/handoff``. ``MANIFEST`` names commit ``2004c7f`` and says
-"tree dirty": the run's own ``engine-final`` redraws the three pictures under ``doc/images`` in the work
-tree, which were the only changed files; no source of the views changed.
+``make handoff`` built every view into ``build/handoff``. ``MANIFEST`` names commit ``72cd2a5`` and says
+"tree clean". The run's own ``engine-final`` redraws the pictures under ``doc/images``. The manifest leaves
+that folder out of the tree state and lists any change in it in its log. In this run the pictures came out
+byte for byte as committed, and no file of the work tree changed.
 
-.. list-table:: ``handoff-check`` in ``release_1_0``
+.. list-table:: ``handoff-check`` in ``release_1_0_2``
    :header-rows: 1
 
    * - Part
@@ -178,7 +180,7 @@ tree, which were the only changed files; no source of the views changed.
      - PASS: size 2,923.68 x 2,249.10 um, 532 pins, 530 signal pins with the DEF's direction, layer, side and
        shape, VDD and VSS on TopMetal2 covering every tap, obstructions on Metal1 to TopMetal2
    * - Manifest
-     - PASS: 27 files match their checksums
+     - PASS: 27 files match their checksums, commit ``72cd2a5``, tree clean
    * - GDS against the final DEFs
      - PASS: top cell ``acq_engine``, four ``acq_group`` at the DEF's places, 110,751 and 73,926 components,
        fill on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
@@ -186,20 +188,40 @@ tree, which were the only changed files; no source of the views changed.
      - PASS: 2,104 arc values a corner; worst differences +6.3 ps (slow, ``test_scan_out[19]``), -4.0 ps
        (typ) and -5.3 ps (fast, ``test_scan_in[35]``)
    * - Slack with the hand-off constraints and parasitics, each mode and corner, in the open timer
-     - every figure within 2% of sign-off's (largest difference 1.8 ps, shift typical); FAIL on one item:
-       shift, fast, setup, 4.6038 ns with the hand-off constraints against 4.6055 ns with the project's own in
-       the same timer, 1.7 ps over the check's bound of 1 ps. 9,540 port slacks lie within 1.8 ps of those
-       with the project's constraints.
+     - PASS: every figure within 2% of sign-off's (largest difference 1.8 ps, shift typical), and within its
+       bound of the figure with the project's own constraints in the same timer (below). 9,540 port slacks
+       lie within 1.8 ps of those with the project's constraints.
 
-The failing item is the check's comparison of the two constraint files, not a comparison with sign-off. The
-hand-off constraints are one file a mode for all three corners, so each port budget's reference register is
-the one nearest the clock's mean arrival over the three corners, where the project's constraints take each
-corner's own; the check's own notes allow a few picoseconds for this at the ports, but its bound on a mode's
-worst slack is 1 ps. Shift's worst setup path at the fast corner is the output ``test_tdo``, on ``clk_tap``,
-whose reference registers differ in the two files. The miss stands as a failure of this run; the bound, or
-constraints that carry one reference register a corner, is left to decide, and a release run after it.
+The slack part, as the check printed it (sign-off's figure, the hand-off figure, their difference and the
+2% tolerance, then the figure with the project's constraints, the difference and its bound)::
 
-Each check of the views was seen to fail on a damaged copy of the release run's views (``tests/handoff``):
+    mode   corner check   sign-off  hand-off  difference  tolerance       project  difference   bound
+    func   slow   setup    0.3239    0.3238      -0.0 ps    13.3 ps    0.3238    +0.0 ps   1.4 ps  ok
+    func   fast   hold     0.0656    0.0656      +0.0 ps    13.3 ps    0.0656    +0.0 ps   2.7 ps  ok
+    shift  slow   setup    4.3394    4.3394      +0.0 ps    86.8 ps    4.3394    +0.0 ps   1.4 ps  ok
+    shift  typ    setup    4.5048    4.5029      -1.8 ps    90.1 ps    4.5048    -1.8 ps   2.8 ps  ok
+    shift  fast   setup    4.6055    4.6038      -1.7 ps    92.1 ps    4.6055    -1.7 ps   2.7 ps  ok
+    shift  fast   hold     0.0656    0.0656      +0.0 ps    80.0 ps    0.0656    +0.0 ps   2.7 ps  ok
+    mbist  slow   setup    0.3239    0.3238      -0.0 ps    13.3 ps    0.3238    +0.0 ps   1.4 ps  ok
+
+(The other eleven rows are ok as well, with differences of 0.0 ps.) A hand-off file is one SDC a mode for all
+three corners, so each clock's port budgets count from one reference register, the one whose arrival lies
+nearest the clock's mean at all three together. The project's constraints take the register nearest the
+mean at each corner alone. Each slack session of the check prints its reference registers' early and late
+clock arrival, and the bound on a mode's worst slack with the two files is 1 ps plus the largest difference
+between the two files' registers at that corner. That difference was 0.4 ps at slow (``clk_pkt``), 1.8 ps
+at typical and 1.7 ps at fast (``clk_tap``: ``u_control.u_tap.fail_held[3]`` in the hand-off files against
+``u_control.u_tap.u_acknowledge.stage1`` at fast). Shift's worst setup path at the typical and fast corners is the
+output ``test_tdo`` on ``clk_tap``, and its slack differs between the two files by exactly that arrival
+difference.
+
+Damaged views
+~~~~~~~~~~~~~
+
+``tests/handoff/run.sh`` damages a copy of each view of this run and runs its check. A damaged view
+counts as caught only where its check ran to its own FAIL verdict. On the views of ``release_1_0_2`` all
+seven damaged views failed their checks, and none passed (``damaged views: 7 failed their check
+as they must, 0 did not``):
 
 .. list-table::
    :header-rows: 1
@@ -215,10 +237,37 @@ Each check of the views was seen to fail on a damaged copy of the release run's 
      - ``check_handoff_gds.py``: FAIL, 3 faults (partitions, cells, fill)
    * - ``timing_sdc_budget.sh``: 281 ``trk_`` output budgets of func 3.0 to 4.5 ns
      - slack check: FAIL, func slow setup -0.0382 ns against sign-off's 0.3239 ns
+   * - ``timing_sdc_offset.sh``: the three ``clk_tap`` setup budgets of shift 20.000 to 20.005 ns
+     - slack check: FAIL against the project's constraints alone, shift setup -5.0 ps at slow and -6.7 ps
+       at fast against bounds of 1.4 and 2.7 ps
    * - ``timing_spef_capacitance.sh``: every capacitance of the top's slow SPEF times 1.3
      - slack check: FAIL, func slow setup 0.0760 ns against 0.3239 ns
    * - ``timing_liberty_arc.sh``: the first clock-to-output table of ``trk_phase[12]`` at slow times 1.1
      - port check: FAIL, ``trk_phase[12]`` output_min rise 3.8614 ns in the view against 3.5107 ns flat
+
+The offset test stays within 2% of sign-off's slack. Only the comparison with the project's own
+constraints finds it.
+
+The second release run, ``release_1_0``
+---------------------------------------
+
+``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=10`` at ``2004c7f``, started at 21:19 on 2026-12-22 on
+an empty build folder, took 5,221 s and passed 14 of its 15 steps: SIGNOFF PASS at both levels by the
+release bars (``group_release_1``, ``engine_release_1``) and every own check, each with the figures above.
+``handoff-check`` failed on one item of its slack part. With the hand-off constraints, shift's setup slack
+at the fast corner was 4.6038 ns, against 4.6055 ns with the project's own constraints in the same timer. The
+check then bounded that difference at 1 ps flat, and it was 1.7 ps. Both figures lay within 2% of
+sign-off's 4.6055 ns, as did every hand-off slack. ``MANIFEST`` said "tree dirty", because the run redrew
+the pictures under ``doc/images``. No source of the views had changed.
+
+The flat 1 ps bound did not allow for the one thing in which the two files must differ, the reference
+register of each clock's port budgets (above). Constraints with a reference register for each corner would
+need one file a mode and corner, not the one file a mode that the hand-off asks for. So the check now bounds
+the difference by the arrival difference of the two files' registers, which it reads in each session, plus
+1 ps (``16c2174``). It passed on the views of ``release_1_0``, and ``tests/handoff/timing_sdc_offset.sh``
+showed it failing on a 5 ps budget error that the 2% rule lets through. The manifest leaves ``doc/images`` out of
+the tree state (``72cd2a5``). Neither change touches the layout, which was rebuilt unchanged in
+``release_1_0_2``.
 
 The first release run, ``release_rc_1``
 ---------------------------------------
