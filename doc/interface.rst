@@ -65,7 +65,7 @@ Top-level ports
    * - ``trk_load``
      - out
      - core
-     - High for one cycle when ``trk_rate`` and all ``trk_phase`` fields are new.
+     - High for one cycle when ``trk_rate`` and all ``trk_phase`` fields are new. Low while ``test_mode`` is high.
    * - ``pkt_rx_data[15:0]``
      - in
      - pkt
@@ -77,7 +77,7 @@ Top-level ports
    * - ``pkt_rx_ready``
      - out
      - pkt
-     - The engine takes the word at this edge.
+     - The engine takes the word at this edge. Low while ``test_mode`` is high.
    * - ``pkt_tx_data[15:0]``
      - out
      - pkt
@@ -85,7 +85,7 @@ Top-level ports
    * - ``pkt_tx_valid``
      - out
      - pkt
-     - ``pkt_tx_data`` holds a word.
+     - ``pkt_tx_data`` holds a word. Low while ``test_mode`` is high.
    * - ``pkt_tx_ready``
      - in
      - pkt
@@ -176,6 +176,18 @@ rising ``clk_core`` edge after ``rst_core_n`` rises, so ``fe_sync`` is first
 accepted in the cycle before the third edge. The partitions take the top's
 synchronized core reset. With ``test_mode`` high the synchronizers are
 bypassed and each reset pin acts directly.
+
+While ``test_mode`` is high, ``trk_load``, ``pkt_rx_ready`` and
+``pkt_tx_valid`` are held low, whatever the flip-flops behind them hold. In
+scan shift the load unit's and the link side's flip-flops shift scan data, so
+without the hold ``trk_load`` would pulse at random and load random rates and
+phases into tracking loops that the chip keeps running, and the two handshake
+ports would offer or take words that mean nothing to a controller that keeps
+running. ``trk_rate`` and ``trk_phase`` may change while ``test_mode`` is
+high, since no load is signalled. The hold acts on the three ports alone: the
+engine's own record of loads and its link state are those of the flip-flops,
+and ``func`` and ``mbist``, which hold ``test_mode`` low, are unchanged by it.
+The hold has been part of the specification since release 1.1.
 
 When one domain is reset alone the other domains keep running. The running
 domain learns of the reset through a synchronizer of its own, closes its side
