@@ -30,13 +30,13 @@ group-synth: $(BUILD)/acq_group/synth/acq_group.v
 
 # continuous integration: every step runs, and the last line counts them
 # Steps run one at a time, so the sign-off jobs and the flow's threads stay within a share of the machine.
-CI_STEPS ?= function-group function-engine group-final group-check check-flow-group early-group equiv-group \
-  engine-final engine-check check-flow-engine early-engine equiv-engine check-xprop check-scan-group-final \
-  check-scan-engine-final check-bist-final
+CI_STEPS ?= function-group function-engine function-engine-eco group-final group-check check-flow-group early-group \
+  equiv-group engine-final engine-check check-flow-engine early-engine engine-eco check-flow-eco frozen-eco equiv-engine \
+  check-xprop check-scan-group-final check-scan-engine-final check-bist-final
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-steps function-group function-engine early-group early-engine engine-check check-flow-group check-flow-engine \
+.PHONY: ci ci-steps function-group function-engine function-engine-eco early-group early-engine engine-check check-flow-group check-flow-engine \
   equiv-group equiv-engine
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -49,6 +49,10 @@ function-group:
 
 function-engine:
 	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_engine
+
+# release 1.1's RTL and bench, the patched copy
+function-engine-eco: eco-source
+	signoff run signoff/acq_engine_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_engine_eco
 
 early-group: $(BUILD)/acq_group/placed.def
 	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/early_group
@@ -92,14 +96,19 @@ equiv-group: $(BUILD)/verif/netlist/acq_group_6_final.v
 	  SOURCES="$(GROUP_RTL)" RTL_DIR=$(RTL_DIR) LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" CLOCKS=clk_core \
 	  SCAN_EN=test_scan_en SCAN_OUT=test_scan_out BUDGET=$(EQUIV_BUDGET) THREADS=$(EQUIV_THREADS) $(EQUIV_CMD)
 
-equiv-engine: $(BUILD)/verif/netlist/acq_engine_6_final.v
-	TOP=acq_engine WORK=$(BUILD)/equiv/acq_engine NETLIST=$< STAGES=$(ENGINE_BUILD)/synth/stages \
-	  SOURCES="$(ENGINE_RTL)" RTL_DIR=$(RTL_DIR) LIBS="$(STDCELL_SLOW_LIB)" BLACKBOXES=acq_group \
+# the top's final netlist is release 1.1's, so it is compared with the patched RTL
+equiv-engine: $(BUILD)/verif/netlist/acq_engine_6_final.v $(ECO_SYNTH_NETLIST)
+	TOP=acq_engine WORK=$(BUILD)/equiv/acq_engine NETLIST=$< STAGES=$(ECO)/synth/stages \
+	  SOURCES="$(addprefix $(ECO_SOURCE)/rtl/,acq_pkg.sv group_pkg.sv acq_engine.sv)" RTL_DIR=$(ECO_SOURCE)/rtl \
+	  LIBS="$(STDCELL_SLOW_LIB)" BLACKBOXES=acq_group \
 	  CLOCKS="clk_core clk_pkt clk_tap" SCAN_EN=test_scan_en SCAN_OUT=test_scan_out BUDGET=$(EQUIV_BUDGET) \
 	  THREADS=$(EQUIV_THREADS) $(EQUIV_CMD)
 
 # the top's synthesis and layout targets (engine-synth, engine-floorplan, engine-place)
 -include flow/acq_engine/engine.mk
+
+# release 1.1's ECO on the top's routed database (eco-source, eco-synth, engine-eco)
+-include eco/eco.mk
 
 # hand-off views of acq_engine for chip integration, and their checks, in build/handoff
 HANDOFF := $(BUILD)/handoff
@@ -240,6 +249,11 @@ $(VERIF)/netlist/acq_engine_%.v: $(ENGINE_DB_DIR)/%.odb scripts/write_netlist.tc
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
 
+# the top's final netlist is release 1.1's, from the ECO's database
+$(VERIF)/netlist/acq_engine_6_final.v: $(ECO_RESULTS)/6_final.odb scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	ODB=$< NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+
 check-xprop:
 	PDK_ROOT=$(PDK_ROOT) SIM="$(SIM_CMD)" scripts/check_xprop.sh
 
@@ -249,7 +263,7 @@ check-scan-group: $(VERIF)/netlist/acq_group_$(SCAN_STAGE).v
 
 check-scan-engine: $(VERIF)/netlist/acq_engine_$(SCAN_STAGE).v $(VERIF)/netlist/acq_group_$(SCAN_STAGE).v
 	python3 scripts/scan_check.py --netlist $(word 1,$^) --netlist $(word 2,$^) --top acq_engine --chains 36 \
-	  --liberty $(STDCELL_SLOW_LIB) $(GATE_MODELS) --work $(VERIF)/scan/acq_engine_$(SCAN_STAGE)
+	  --liberty $(STDCELL_SLOW_LIB) $(GATE_MODELS) --work $(VERIF)/scan/acq_engine_$(SCAN_STAGE) $(SCAN_HELD_LOW)
 
 check-bist-netlist:
 	PDK_ROOT=$(PDK_ROOT) NAME=$(BIST_NAME) NETLISTS="$(BIST_ENGINE_NETLIST) $(BIST_GROUP_NETLIST)" LIBERTY=$(STDCELL_SLOW_LIB) \
@@ -263,8 +277,10 @@ GROUP_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_group
 SIGNOFF_RECORD ?=
 # SIGNOFF_RELEASE=--release judges both levels by the release bars, with nothing open
 SIGNOFF_RELEASE ?=
-ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine
-SIGNOFF_STEPS ?= group-final engine-final signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
+# the top is signed off as release 1.1, whose configuration freezes release 1.0's layout
+ENGINE_SIGNOFF_CONFIG ?= signoff/acq_engine_eco.toml
+ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine_eco
+SIGNOFF_STEPS ?= group-final engine-final engine-eco eco-synth signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
   check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing check-antenna-group \
   check-antenna-engine handoff handoff-check
 
@@ -278,13 +294,14 @@ signoff-run-group:
 	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(GROUP_SIGNOFF_OUT)
 
 signoff-run-engine:
-	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(ENGINE_SIGNOFF_OUT)
+	signoff run $(ENGINE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(ENGINE_SIGNOFF_OUT)
 
 check-scan-group-final:
 	$(MAKE) check-scan-group SCAN_STAGE=6_final
 
+# release 1.1 holds three ports low while test_mode is high, so through every shift
 check-scan-engine-final:
-	$(MAKE) check-scan-engine SCAN_STAGE=6_final
+	$(MAKE) check-scan-engine SCAN_STAGE=6_final SCAN_HELD_LOW="--held-low trk_load --held-low pkt_rx_ready --held-low pkt_tx_valid"
 
 check-bist-final: $(VERIF)/netlist/acq_engine_6_final.v $(VERIF)/netlist/acq_group_6_final.v
 	$(MAKE) check-bist-netlist BIST_NAME=final BIST_ENGINE_NETLIST=$(word 1,$^) BIST_GROUP_NETLIST=$(word 2,$^)
@@ -307,7 +324,7 @@ check-targets-group:
 	  --skip-fill "TopMetal1=filled at the top" --skip-fill "TopMetal2=filled at the top"
 
 check-targets-engine:
-	$(PYTHON_EXE) scripts/check_targets.py --level engine --def $(ENGINE_FINAL)/acq_engine.def --gds $(ENGINE_FINAL)/acq_engine.gds \
+	$(PYTHON_EXE) scripts/check_targets.py --level engine --def $(ECO_FINAL)/acq_engine.def --gds $(ECO_FINAL)/acq_engine.gds \
 	  $(TARGETS_LEFS) --lef $(TARGETS_PARTITION_LEF) --density-rules $(DENSITY_RULES) --threads $(TARGETS_THREADS) \
 	  --current VDD=$(ENGINE_SIGNOFF_OUT)/ir/VDD.current.csv --current VSS=$(ENGINE_SIGNOFF_OUT)/ir/VSS.current.csv \
 	  --current VDD=$(ENGINE_BUILD)/grid/current_VDD.csv --current VSS=$(ENGINE_BUILD)/grid/current_VSS.csv \
@@ -319,7 +336,7 @@ FLAT_TIMING_CMD ?= $(PNR_EXE) -threads 4 -exit
 check-flat-timing: $(VERIF)/netlist/acq_group_6_final.v $(VERIF)/netlist/acq_engine_6_final.v
 	FLAT_CMD="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/flat GROUP_SIGNOFF=$(GROUP_SIGNOFF_OUT) ENGINE_SIGNOFF=$(ENGINE_SIGNOFF_OUT) \
 	  GROUP_FLOW_NETLIST=$(word 1,$^) ENGINE_FLOW_NETLIST=$(word 2,$^) \
-	  GROUP_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef ENGINE_FLOW_SPEF=$(ENGINE_DB_DIR)/6_final.spef \
+	  GROUP_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef ENGINE_FLOW_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
 	  scripts/flat_timing.sh
 
@@ -331,5 +348,5 @@ check-antenna-group:
 	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(GROUP_FINAL)/acq_group.gds acq_group $(BUILD)/antenna/acq_group $(ANTENNA_THREADS)
 
 check-antenna-engine:
-	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(BUILD)/acq_engine/final/acq_engine.gds acq_engine \
+	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(ECO_FINAL)/acq_engine.gds acq_engine \
 	  $(BUILD)/antenna/acq_engine $(ANTENNA_THREADS)

@@ -62,14 +62,16 @@ def main():
     parser.add_argument("--corner", action="append", default=[],
                         help="log of scripts/corner_slack.tcl at one corner; give the slow and the fast one")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc-report", help="the router's check of a database that the flow's route step did not write, "
+                        "such as an ECO's; its count of violations is then the one judged")
     args = parser.parse_args()
 
     key = f"check-flow-{args.level}"
     try:
         known = key in pending_keys(args.pending)
-        route = read_json(os.path.join(args.logs, "5_2_route.json"))
+        route = None if args.drc_report else read_json(os.path.join(args.logs, "5_2_route.json"))
         final = read_json(os.path.join(args.logs, "6_report.json"))
-        drc_report = os.path.join(args.reports, "5_route_drc.rpt")
+        drc_report = args.drc_report or os.path.join(args.reports, "5_route_drc.rpt")
         with open(drc_report) as handle:
             drc_lines = [line for line in handle if "violation type" in line.lower()]
         with open(args.route_check) as handle:
@@ -80,8 +82,12 @@ def main():
     misses = Misses(known)
 
     # router
-    drc = route.get("detailedroute__route__drc_errors")
-    misses.check(drc is not None, "the router's violation count is in its metrics")
+    if route is None:
+        drc = len(drc_lines)
+        print(f"info  the router's check of the whole database: {drc_report}")
+    else:
+        drc = route.get("detailedroute__route__drc_errors")
+        misses.check(drc is not None, "the router's violation count is in its metrics")
     if drc is not None:
         misses.check(drc == 0, f"router DRC violations after detailed routing: {drc}", listable=True)
         misses.check(len(drc_lines) == drc, f"the router's report lists {len(drc_lines)} violations, as counted")

@@ -4,7 +4,7 @@ HANDOFF_TIMING_PNR = $(PNR_EXE) -threads $(HANDOFF_TIMING_THREADS) -exit
 HANDOFF_TIMING_STA = $(STA_CMD) -threads $(HANDOFF_TIMING_THREADS)
 HANDOFF_TIMING_MODES := func shift mbist
 HANDOFF_TIMING_CORNERS := slow typ fast
-HANDOFF_TIMING_ENGINE_RESULTS := $(BUILD)/acq_engine/results/ihp-sg13g2/acq_engine/base
+HANDOFF_TIMING_ENGINE_RESULTS := $(ECO_RESULTS)
 HANDOFF_TIMING_GROUP_RESULTS := $(BUILD)/acq_group/results/ihp-sg13g2/acq_group/base
 HANDOFF_TIMING_NETLISTS := $(BUILD)/verif/netlist/acq_engine_6_final.v $(BUILD)/verif/netlist/acq_group_6_final.v
 
@@ -23,7 +23,7 @@ handoff-timing: $(HANDOFF_TIMING_SDC) $(HANDOFF_TIMING_LIBERTY) $(HANDOFF_TIMING
 HANDOFF_TIMING_EXTRACT_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_TIMING_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-$(HANDOFF)/spef/acq_engine_typ.spef: $(BUILD)/acq_engine/final/acq_engine.def flow/scripts/handoff_extract.tcl
+$(HANDOFF)/spef/acq_engine_typ.spef: $(ECO_FINAL)/acq_engine.def flow/scripts/handoff_extract.tcl
 	mkdir -p $(dir $@)
 	LEFS="$(HANDOFF_TIMING_LEFS) $(PARTITION_LEF)" DEF=$< RULES=$(HANDOFF_TIMING_EXTRACT_RULES) SPEF=$@ \
 	  $(EXTRACT_CMD) flow/scripts/handoff_extract.tcl > $(HANDOFF)/spef/acq_engine_extract.log 2>&1 \
@@ -83,7 +83,7 @@ $(HANDOFF)/lib/acq_engine_%.lib: $(HANDOFF_TIMING_NETLISTS) $(HANDOFF)/spef/acq_
 # set_max_delay, not by register checks, so those arcs are not compared. The port tolerance allows for the view's
 # tables, which are interpolated between their index points: ports on long nets (scan inputs, 0.1 ns slew and
 # more) differed by up to 18 ps at fast, the others by under 6 ps.
-HANDOFF_TIMING_REFERENCE ?= $(BUILD)/signoff/acq_engine/report.json
+HANDOFF_TIMING_REFERENCE ?= $(BUILD)/signoff/acq_engine_eco/report.json
 HANDOFF_TIMING_PORT_TOLERANCE ?= 0.025
 HANDOFF_TIMING_PORT_SKIP ?= rst_* pkt_rx_ready:clk_core pkt_tx_valid:clk_core
 HANDOFF_TIMING_WORK ?= $(BUILD)/handoff_check/timing

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 handoff=build/handoff
 work=build/handoff_check/damaged
-engine_def=build/acq_engine/final/acq_engine.def
+engine_def=build/acq_engine/eco/acq_engine.def
 group_def=build/acq_group/final/acq_group.def
 fill=Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 python=${PYTHON_EXE:-python3}
