@@ -132,6 +132,23 @@ levels of gated tree, so they are clocked at 2.964 against 1.747 at the phase ad
    0.328  u_rate_fit.rate[1]$_DFFE_PP0P_ -> u_phase_advance.remainder[2]$_DFFE_PP0P_/D   data 4.659
    0.335  u_rate_fit.rate[0]$_DFFE_PP0P_ -> u_phase_advance.remainder[11]$_DFFE_PP0P_/D   data 4.623
 
+The gated subtree is deeper because the tree builder balances the sinks of each clock net, not a gate's
+insertion delay. The clock pin of ``u_rate_fit.u_clock_gate`` is one more sink of the main tree and hangs on the
+leaf buffer ``clkbuf_leaf_301_clk_core``, which the clock reaches at 1.993 ns, 0.25 ns after the capture
+register's leaf. The gate's output net ``_00663_`` gets a tree of its own for the 585 registers behind it, under
+the fanout limit of 8: a root buffer, three levels and 75 leaf buffers, 0.78 ns, after the gate's own 0.19 ns.
+Every register behind the gate is therefore clocked about 0.97 ns after the main tree's leaves. These figures
+are read from the full clock paths of the func setup report at the slow corner of ``engine_release_2``; the
+other gated subtrees of the top were not read.
+
+To balance it, the gate's clock pin would have to be fed about 0.97 ns earlier, from the main tree's fifth level
+(``clkbuf_5_3__f_clk_core`` at 1.003 ns on this path) instead of a leaf. The tree would need either the gated
+subtree's delay given to the gate's pin as its insertion delay when the main tree is built, or the gate placed
+on an own trunk ahead of the tree build with its output net listed for a tree of its own. The launch of this
+path would then move to about 2.0 ns, for close to 1 ns more setup slack. The hold paths out of the rate fit's
+registers would lose as much, and were not timed for such a tree. Release 1.1 keeps release 1.0's tree, since
+its ECO changes no clock cell or clock wire.
+
 Top, shift, slow corner:
 
 .. code-block:: text
