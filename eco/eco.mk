@@ -72,9 +72,15 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 
 engine-eco: $(ECO_FINAL)/acq_engine.def $(ECO_FINAL)/acq_engine.gds
 
-$(ECO_FINAL)/acq_engine.def: $(ECO_RESULTS)/6_final.odb
+# the final DEF, and a picture of each port's new wires over the cells
+$(ECO_FINAL)/acq_engine.def: $(ECO_RESULTS)/6_final.odb eco/picture.tcl eco/picture_areas.py
 	mkdir -p $(dir $@)
 	ODB=$< DEF=$@ $(ENGINE_PNR) $(PROJECT_ROOT)/flow/scripts/engine_def.tcl
+	python3 eco/picture_areas.py --def $@ --record $(ECO_WORK)/cells.tsv > $(ECO_WORK)/picture_areas.txt
+	LEFS="$(ECO_LEFS)" DEF=$@ ECO_RECORD=$(ECO_WORK)/cells.tsv AREAS=$(ECO_WORK)/picture_areas.txt IMAGES=$(ENGINE_IMAGES) \
+	  $(VIEW_CMD) eco/picture.tcl > $(ECO_WORK)/picture.log 2>&1 || (tail -20 $(ECO_WORK)/picture.log; exit 1)
+	LEFS="$(ENGINE_VIEW_LEFS)" DEF=$@ PNG=$(ENGINE_IMAGES)/acq_engine_routed.png HIDDEN_LAYERS="TopMetal2" WIDTH=800 \
+	  $(VIEW_CMD) $(PROJECT_ROOT)/flow/scripts/engine_image.tcl
 
 $(ECO_FINAL)/acq_engine.gds: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
