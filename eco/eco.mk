@@ -10,8 +10,10 @@ ECO_WORK := $(ENGINE_BUILD)/eco_work
 ECO_FINAL := $(ENGINE_BUILD)/eco
 ECO_SYNTH_NETLIST := $(ECO)/synth/acq_engine.v
 
-# SHA-256 of the top's final DEF in release 1.0 (run release_1_0_2), which the rebuilt base must match
-RELEASE_1_0_DEF_SHA256 := f86b3db23a948d93577455f9e30b50ff783324f1d16d8c278d5ce134b730a839
+# release 1.0's files from run release_1_0_2, which the rebuilt base must match: SHA-256 of the top's final DEF
+# and of the partition's DEF and views, and of both GDS files with the times of writing set to zero
+RELEASE_1_0_SUMS := eco/release_1_0.sha256
+RELEASE_1_0_GDS_SUMS := eco/release_1_0_gds.sha256
 
 # layers that the ECO may change, and those it routes on
 ECO_LAYERS := Metal1 Metal2 Metal3
@@ -45,7 +47,8 @@ $(ECO_SYNTH_NETLIST): $(ECO)/design.json $(ENGINE_SDC)
 # release 1.0's layout first, shown to be that release's by its checksum
 engine-eco-base:
 	@test -f $(ENGINE_FINAL)/acq_engine.def || (echo "engine-eco: release 1.0's layout is missing, make engine-final first"; exit 1)
-	echo "$(RELEASE_1_0_DEF_SHA256)  $(ENGINE_FINAL)/acq_engine.def" | sha256sum -c
+	sha256sum -c $(RELEASE_1_0_SUMS)
+	python3 scripts/gds_content_hash.py --check $(RELEASE_1_0_GDS_SUMS)
 
 # the edit on spare cells, the changed nets routed with every other wire held, and the fill beside them taken out
 $(ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb eco/edit.tcl eco/route.tcl eco/splice.py eco/finish.tcl | engine-eco-base
