@@ -309,7 +309,7 @@ class Design:
         raise ValueError(f"chain from {start_bit} does not end")
 
 
-def harness(top, chains, sync_positions, period):
+def harness(top, chains, sync_positions, period, held_low):
     # the bench drives every clock together and checks each chain's output against its delayed input
     lengths = ", ".join(str(len(chain)) for chain, _ in chains)
     inverts = ", ".join("1'b1" if inverted else "1'b0" for _, inverted in chains)
@@ -328,6 +328,8 @@ def harness(top, chains, sync_positions, period):
             value = "scan_in"
         elif port == "test_scan_out":
             value = "scan_out"
+        elif port in held_low:
+            value = f"held_{held_low.index(port)}"
         elif direction != "input":
             value = ""
         elif port.startswith("clk_"):
@@ -337,6 +339,55 @@ def harness(top, chains, sync_positions, period):
         else:
             value = f"{width}'b0"
         connections.append(f"    .{port}({value})")
+
+    # outputs held low through the shift, checked at each sampling edge and at each change
+    held_block = held_start = held_edges = held_stop = held_summary = ""
+    if held_low:
+        names = ", ".join(f'"{port}"' for port in held_low)
+        held_block = f"""
+  localparam int HELD = {len(held_low)};
+  localparam string HELD_NAME [HELD] = '{{{names}}};
+  bit shifting = 1'b0;
+  int shifts = 0;
+  int held_cycles [HELD];
+  int held_changes [HELD];
+  int held_high [HELD];
+
+  function automatic void check_held(int index, bit high, string value, bit at_edge);
+    string place = "at a change";
+    if (at_edge) begin
+      held_cycles[index]++;
+      place = "at the sampling edge";
+    end else begin
+      held_changes[index]++;
+    end
+    if (high) begin
+      if (held_high[index] < 3)
+        $display("HELD LOW %s is %s after %0d shifts, %s", HELD_NAME[index], value, shifts, place);
+      held_high[index]++;
+    end
+  endfunction
+"""
+        held_edges = "\n      shifts = e;"
+        for index, port in enumerate(held_low):
+            span = top.width.get(port)
+            width = abs(span[0] - span[1]) + 1 if span else 1
+            held_block += f"""
+  wire [{width - 1}:0] held_{index};
+  always @(held_{index})
+    if (shifting) check_held({index}, held_{index} !== '0, $sformatf("%b", held_{index}), 1'b0);
+"""
+            held_edges += f"""
+      check_held({index}, held_{index} !== '0, $sformatf("%b", held_{index}), 1'b1);"""
+        held_start = "\n    shifting = 1'b1;"
+        held_stop = "\n    shifting = 1'b0;"
+        held_summary = """
+    for (int h = 0; h < HELD; h++) begin
+      $display("held low %s: %0d shift cycles and %0d changes checked, %0d high or unknown", HELD_NAME[h],
+               held_cycles[h], held_changes[h], held_high[h]);
+      if (held_high[h] == 0 && held_cycles[h] == CYCLES + LONGEST + 1) passed++;
+      else failed++;
+    end"""
     return f"""`timescale 1ns/1ps
 module scan_tb;
   localparam int CHAINS = {len(chains)};
@@ -355,7 +406,7 @@ module scan_tb;
   bit pattern [CHAINS][CYCLES];
   int mismatches [CHAINS];
   int zeros_held [SYNCS];
-
+{held_block}
   {top.name} dut (
 {(","+chr(10)).join(connections)}
   );
@@ -398,17 +449,17 @@ module scan_tb;
     int passed = 0;
     int failed = 0;
     int fewest = CYCLES;
-    make_patterns();
+    make_patterns();{held_start}
     for (int e = 0; e < CYCLES; e++) begin
       @(negedge clock);
-      check_outputs(e);
+      check_outputs(e);{held_edges}
       for (int c = 0; c < CHAINS; c++)
         scan_in[c] = pattern[c][e];
     end
     for (int e = CYCLES; e < CYCLES + LONGEST + 1; e++) begin
       @(negedge clock);
-      check_outputs(e);
-    end
+      check_outputs(e);{held_edges}
+    end{held_stop}
     for (int s = 0; s < SYNCS; s++)
       if (SYNC_PLACE[s] >= 0 && zeros_held[s] < fewest) fewest = zeros_held[s];
     if (SYNC_PLACE[0] >= 0) begin
@@ -419,7 +470,7 @@ module scan_tb;
       $display("chain %0d: %0d flops, %0d mismatches", c, LENGTH[c], mismatches[c]);
       if (mismatches[c] == 0) passed++;
       else failed++;
-    end
+    end{held_summary}
     $display("FIGURE scan_shift_cycles %0d", CYCLES + LONGEST + 1);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
@@ -439,6 +490,8 @@ def main():
     parser.add_argument("--sync", default=r"reset[^.]*\.stage[12]", help="names of reset synchronizer flops")
     parser.add_argument("--period", type=float, default=40.0)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--held-low", action="append", default=[], metavar="PORT",
+                        help="an output of the top that must stay low through the shift; may be repeated")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -451,6 +504,13 @@ def main():
     cell_pins = read_cell_pins([cells] + args.model)
     design = Design(modules, cell_pins)
     top = modules[args.top]
+    held_low = list(dict.fromkeys(args.held_low))
+    unknown = [port for port in held_low if top.direction.get(port) != "output"]
+    for port in unknown:
+        print(f"--held-low {port}: {args.top} has no output of that name")
+    if unknown:
+        print(f"0 passed, {args.chains + len(held_low)} failed")
+        return 1
 
     # physical cells with no signal pins get empty models
     stubs = set()
@@ -513,13 +573,13 @@ def main():
     if problems:
         for problem in problems:
             print("STRUCTURE " + problem)
-        print(f"0 passed, {args.chains} failed")
+        print(f"0 passed, {args.chains + len(held_low)} failed")
         return 1
 
     # shift simulation
     bench = os.path.join(args.work, "scan_tb.sv")
     with open(bench, "w") as handle:
-        handle.write(harness(top, chains, sync_positions, args.period))
+        handle.write(harness(top, chains, sync_positions, args.period, held_low))
     build = os.path.join(args.work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-DFUNCTIONAL",
@@ -529,7 +589,7 @@ def main():
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
         print(f"build failed, see {args.work}/build.log")
-        print(f"0 passed, {args.chains} failed")
+        print(f"0 passed, {args.chains + len(held_low)} failed")
         return 1
     with open(os.path.join(args.work, "run.log"), "w") as log:
         run = subprocess.run([os.path.join(build, "Vscan_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"],
@@ -538,7 +598,7 @@ def main():
     lines = [line for line in run.stdout.splitlines() if not line.startswith("- ")]
     print("\n".join(lines))
     if not lines or not re.match(r"^\d+ passed, \d+ failed$", lines[-1]):
-        print(f"0 passed, {args.chains} failed")
+        print(f"0 passed, {args.chains + len(held_low)} failed")
         return 1
     return 0 if run.returncode == 0 and lines[-1].endswith(" 0 failed") else 1
 
