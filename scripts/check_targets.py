@@ -13,6 +13,8 @@ from collections import defaultdict
 
 import numpy
 
+from spare_table import used_pins
+
 SPARE_ROLES = {
     "flop_0": r"sg13g2_s?df",
     "flop_1": r"sg13g2_s?df",
@@ -124,10 +126,13 @@ def layer_order(tech_lef):
 
 
 # def
-def read_def(path):
-    design = {"rows": [], "components": {}, "special": defaultdict(list), "vias": {}, "dbu": 1000.0}
+def read_def(path, spare_nets=False):
+    design = {"rows": [], "components": {}, "special": defaultdict(list), "vias": {}, "dbu": 1000.0,
+              "nets": 0, "spare_pins": defaultdict(dict)}
     section = None
     buffer = ""
+    net = None
+    header = False
     with open(path, errors="replace") as handle:
         for raw in handle:
             line = raw.strip()
@@ -148,6 +153,14 @@ def read_def(path):
                     net = None
                 elif line.startswith("VIAS "):
                     section = "vias"
+                elif line.startswith("NETS ") and spare_nets:
+                    section = "nets"
+                continue
+            if section == "nets":
+                if line.startswith("END NETS"):
+                    section = None
+                else:
+                    net, header = read_net_line(design, line, net, header)
                 continue
             if line.startswith("END " + {"components": "COMPONENTS", "special": "SPECIALNETS", "vias": "VIAS"}[section]):
                 section = None
@@ -174,6 +187,23 @@ def parse_component(design, statement):
     if placed:
         dbu = design["dbu"]
         design["components"][name] = (master, int(placed.group(2)) / dbu, int(placed.group(3)) / dbu, placed.group(4))
+
+
+def read_net_line(design, line, net, header):
+    # only the connections ahead of a net's first property; the wiring is not read
+    if line.startswith("- "):
+        net = line.split()[1]
+        design["nets"] += 1
+        header = True
+    if not header:
+        return net, False
+    connections = line.split(" + ", 1)[0]
+    if "spare_" in connections:
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections):
+            instance = instance.replace("\\", "")
+            if SPARE_NAME.match(instance):
+                design["spare_pins"][instance][pin] = net
+    return net, not (line.startswith("+") or " + " in line or line.endswith(";"))
 
 
 def parse_via(design, statement):
@@ -312,16 +342,43 @@ def spare_groups(cells):
     return groups
 
 
-def check_spares(results, cells, low, high, reach):
+def check_spares(results, cells, low, high, reach, design=None):
     groups = spare_groups(cells)
-    spare_area = sum(member[3] for group in groups.values() for member in group.values())
+
+    # with the nets read, a group with any cell in use is no longer a spare
+    used = {}
+    counted_out = ""
+    if design is not None:
+        pins = design["spare_pins"]
+        unread = [prefix for prefix, members in groups.items()
+                  if not any(pins.get(f"{prefix}_{role}") for role in members)]
+        if not design["nets"] or unread:
+            results.line("spare-cell share of cell area", "connections not read", False,
+                         f"{design['nets']} nets read, {len(unread)} groups without any connection"
+                         + (f" ({', '.join(sorted(unread)[:4])})" if unread else ""))
+            results.line("spare-group spacing", "connections not read", False)
+            return
+        for prefix, members in groups.items():
+            found = []
+            for role in members:
+                found += [f"{role} {pin}" for pin in used_pins(prefix, role, pins.get(f"{prefix}_{role}", {}))]
+            if found:
+                used[prefix] = found
+        counted_out = f", {len(used)} counted out as used" + (
+            " (" + "; ".join(f"{prefix}: {', '.join(found)}" for prefix, found in sorted(used.items())[:4]) + ")"
+            if used else "")
+
+    spare_area = sum(member[3] for prefix, group in groups.items() if prefix not in used for member in group.values())
     share = 100.0 * spare_area / cells.area if cells.area else 0.0
     results.line("spare-cell share of cell area", f"{share:.2f}%", low <= share <= high,
-                 f"accepted {low} to {high}%; {len(groups)} groups, {spare_area:.0f} of {cells.area:.0f} um2")
+                 f"accepted {low} to {high}%; {len(groups) - len(used)} groups{counted_out}, "
+                 f"{spare_area:.0f} of {cells.area:.0f} um2")
 
     complete = []
     incomplete = []
     for prefix, members in sorted(groups.items()):
+        if prefix in used:
+            continue
         if all(role in members and re.match(pattern, members[role][0]) for role, pattern in SPARE_ROLES.items()):
             xs = [m[1] for m in members.values()]
             ys = [m[2] for m in members.values()]
@@ -329,7 +386,7 @@ def check_spares(results, cells, low, high, reach):
         else:
             incomplete.append(prefix)
     if not complete:
-        results.line("spare-group spacing", "no complete spare group", False)
+        results.line("spare-group spacing", "no complete spare group", False, counted_out.lstrip(", "))
         return
     centres = numpy.array(complete)
     points = numpy.array([(c[2], c[3]) for c in cells.std])
@@ -348,7 +405,7 @@ def check_spares(results, cells, low, high, reach):
                  f"at most {reach} um along x plus y from every cell to the centre of a complete group; "
                  f"farthest {name} at ({x:.1f}, {y:.1f}); {far} cells beyond; straight-line worst "
                  f"{worst_euclid.max():.1f} um; {len(complete)} complete groups, {len(incomplete)} incomplete"
-                 + (f" ({', '.join(incomplete[:4])})" if incomplete else ""))
+                 + (f" ({', '.join(incomplete[:4])})" if incomplete else "") + counted_out.split(" (")[0])
 
 
 class Shapes:
@@ -637,13 +694,15 @@ def main():
     parser.add_argument("--fill", default="sg13g2_fill_*")
     parser.add_argument("--decap", default="sg13g2_decap_*")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--spares-used-out", action="store_true",
+                        help="read the nets and count groups with a used cell out of the spares")
     args = parser.parse_args()
 
     started = time.time()
     results = Results()
     macros, layers, sites = read_lefs(args.lef)
     order = layer_order(args.lef[0])
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, spare_nets=args.spares_used_out)
     cells = Cells(design, macros, [args.fill], [args.decap])
     print(f"{args.level}: {args.def_file}, {len(design['components'])} instances, {len(cells.std)} cells, "
           f"{len(cells.blocks)} macros", flush=True)
@@ -653,7 +712,7 @@ def main():
     else:
         check_channels(results, args.gds, args.partition_cell, 20.0, cells)
     check_decap(results, cells, design, sites, 50.0)
-    check_spares(results, cells, 1.0, 2.5, 150.0)
+    check_spares(results, cells, 1.0, 2.5, 150.0, design if args.spares_used_out else None)
 
     files = []
     for entry in args.current:
