@@ -102,8 +102,9 @@ from = ["test_scan_in"]
 to = ["u_group*.test_scan_in"]
 reason = "scan data, which a partition's flops take only while test_scan_en is high; func and mbist hold it low, and shift runs one clock"
 
+# the same fault, in the patched copy that this configuration's bench reads
 [[fault]]
-patch = "tests/faults/sram_stuck_bit.patch"
+patch = "tests/faults/sram_stuck_bit_eco.patch"
 fails = "bench"
 
 # clocks and resets take the same driver as the other inputs; they carry no budget
