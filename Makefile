@@ -280,7 +280,7 @@ SIGNOFF_RELEASE ?=
 # the top is signed off as release 1.1, whose configuration freezes release 1.0's layout
 ENGINE_SIGNOFF_CONFIG ?= signoff/acq_engine_eco.toml
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine_eco
-SIGNOFF_STEPS ?= group-final engine-final engine-eco eco-synth signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
+SIGNOFF_STEPS ?= group-final engine-final engine-eco eco-synth check-eco-masks equiv-engine signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
   check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing check-antenna-group \
   check-antenna-engine handoff handoff-check
 
@@ -325,7 +325,7 @@ check-targets-group:
 
 check-targets-engine:
 	$(PYTHON_EXE) scripts/check_targets.py --level engine --def $(ECO_FINAL)/acq_engine.def --gds $(ECO_FINAL)/acq_engine.gds \
-	  $(TARGETS_LEFS) --lef $(TARGETS_PARTITION_LEF) --density-rules $(DENSITY_RULES) --threads $(TARGETS_THREADS) \
+	  $(TARGETS_LEFS) --lef $(TARGETS_PARTITION_LEF) --density-rules $(DENSITY_RULES) --threads $(TARGETS_THREADS) --spares-used-out \
 	  --current VDD=$(ENGINE_SIGNOFF_OUT)/ir/VDD.current.csv --current VSS=$(ENGINE_SIGNOFF_OUT)/ir/VSS.current.csv \
 	  --current VDD=$(ENGINE_BUILD)/grid/current_VDD.csv --current VSS=$(ENGINE_BUILD)/grid/current_VSS.csv \
 	  --sources $(TARGETS_SOURCES)

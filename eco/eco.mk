@@ -84,6 +84,7 @@ $(ECO_FINAL)/acq_engine.def: $(ECO_RESULTS)/6_final.odb eco/picture.tcl eco/pict
 	  $(VIEW_CMD) eco/picture.tcl > $(ECO_WORK)/picture.log 2>&1 || (tail -20 $(ECO_WORK)/picture.log; exit 1)
 	LEFS="$(ENGINE_VIEW_LEFS)" DEF=$@ PNG=$(ENGINE_IMAGES)/acq_engine_routed.png HIDDEN_LAYERS="TopMetal2" WIDTH=800 \
 	  $(VIEW_CMD) $(PROJECT_ROOT)/flow/scripts/engine_image.tcl
+	python3 scripts/spare_table.py $@ doc/spares.rst
 
 $(ECO_FINAL)/acq_engine.gds: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
@@ -105,3 +106,11 @@ check-flow-eco:
 .PHONY: frozen-eco
 frozen-eco: $(ECO_FINAL)/acq_engine.def
 	signoff run signoff/acq_engine_eco.toml -j $(SIGNOFF_JOBS) --only frozen --out $(BUILD)/signoff/frozen_eco
+
+# the masks that the ECO changed: release 1.0's GDS and the ECO's, layer by layer; Metal1's mask is unchanged,
+# since the new Via1 enclosures lie inside the cells' pins, and fill is drawn on the metal masks
+ECO_CHANGED_LAYERS ?= 10/0,10/22,19/0,29/0,30/0,30/22
+.PHONY: check-eco-masks
+check-eco-masks:
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(ENGINE_FINAL)/acq_engine.gds $(ECO_FINAL)/acq_engine.gds --threads 4 \
+	  --expect-changed $(ECO_CHANGED_LAYERS)
