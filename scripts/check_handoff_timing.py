@@ -85,9 +85,12 @@ class Table:
         return interpolate(self.axes[0], column, point[self.variables[0]])
 
 
+EDGES = {"rising": "rise", "falling": "fall"}
+
+
 def liberty_arcs(path):
-    """{(port, clock, kind): (falling edge, (rise table, fall table))}, each pin's capacitance, and the keys that
-    have arcs from both clock edges."""
+    """{(port, clock, kind, clock edge): (rise table, fall table)} and each pin's capacitance. The clock edge is
+    the one that captures for a check and the one that launches for a clock-to-output arc."""
     library = parse_liberty(path)["groups"][0]
     templates = {group["name"]: group for group in library["groups"] if group["type"] == "lu_table_template"}
     cells = [group for group in library["groups"] if group["type"] == "cell"]
@@ -100,7 +103,6 @@ def liberty_arcs(path):
         elif group["type"] == "bus":
             pins += [inner for inner in group["groups"] if inner["type"] == "pin"]
     arcs = {}
-    both_edges = set()
     capacitances = {}
     for pin in pins:
         capacitances[pin["name"]] = float(pin["attributes"].get("capacitance", 0))
@@ -109,22 +111,30 @@ def liberty_arcs(path):
             clock = timing["attributes"].get("related_pin")
             tables = {group["type"]: Table(group, templates) for group in timing["groups"]}
             if kind in ("setup_rising", "setup_falling", "hold_rising", "hold_falling"):
-                key = (pin["name"], clock, kind.split("_")[0])
+                check, clock_edge = kind.split("_")
+                key = (pin["name"], clock, check, EDGES[clock_edge])
                 values = tuple(tables.get(f"{edge}_constraint") for edge in ("rise", "fall"))
             elif kind in ("rising_edge", "falling_edge"):
-                key = (pin["name"], clock, "output_min" if "sdf_cond" in timing["attributes"] else "output_max")
+                key = (pin["name"], clock, "output_min" if "sdf_cond" in timing["attributes"] else "output_max",
+                       EDGES[kind.split("_")[0]])
                 values = tuple(tables.get(f"cell_{edge}") for edge in ("rise", "fall"))
             else:
                 continue
-            falling = kind.endswith("falling") or kind == "falling_edge"
-            if key in arcs and arcs[key][0] != falling:
-                both_edges.add(key)
-            arcs[key] = (falling, values)
-    return arcs, capacitances, both_edges
+            arcs[key] = values
+    return arcs, capacitances
+
+
+def name_of(key):
+    """A port, its clock and its kind, with the clock edge as Liberty names it."""
+    port, clock, kind, clock_edge = key
+    edge = "rising" if clock_edge == "rise" else "falling"
+    if kind in ("setup", "hold"):
+        return f"{port} {clock} {kind}_{edge}"
+    return f"{port} {clock} {kind} {edge}_edge"
 
 
 def skipped(key, patterns):
-    """Patterns are PORT, PORT:CLOCK or PORT:CLOCK:KIND, with * for any characters."""
+    """Patterns are PORT, PORT:CLOCK, PORT:CLOCK:KIND or PORT:CLOCK:KIND:EDGE, with * for any characters."""
     for pattern in patterns:
         parts = pattern.split(":")
         if all(fnmatch.fnmatchcase(value, part) for value, part in zip(key, parts)):
@@ -145,11 +155,14 @@ def constraints_of(path):
 
 def compare_ports(arguments):
     loads, early_derate, late_derate = constraints_of(arguments.sdc)
-    arcs, capacitances, both_edges = liberty_arcs(arguments.liberty)
+    arcs, capacitances = liberty_arcs(arguments.liberty)
     flat = {}
     with open(arguments.flat) as table:
-        for row in csv.DictReader(table, delimiter="\t"):
-            flat[(row["port"], row["clock"], row["kind"])] = row
+        rows = csv.DictReader(table, delimiter="\t")
+        if "clock_edge" not in (rows.fieldnames or []):
+            raise SystemExit(f"{arguments.flat}: no clock_edge column")
+        for row in rows:
+            flat[(row["port"], row["clock"], row["kind"], row["clock_edge"])] = row
     if not flat:
         raise SystemExit(f"{arguments.flat}: no rows")
 
@@ -159,26 +172,23 @@ def compare_ports(arguments):
         return loads[port]
 
     worst = (0.0, None)
+    worst_of = {}
     failures = []
     compared = 0
-    for key, (falling, tables) in sorted(arcs.items()):
-        port, clock, kind = key
+    for key, tables in sorted(arcs.items()):
+        port, clock, kind, clock_edge = key
         if skipped(key, arguments.skip):
-            continue
-        # flat timing gives one figure for the clock's two edges together
-        if key in both_edges:
-            print(f"{arguments.corner}: not compared, {' '.join(key)} has arcs from both edges of the clock")
             continue
         row = flat.get(key)
         if row is None:
-            failures.append(f"{port} {clock} {kind}: in the view, not in flat timing")
+            failures.append(f"{name_of(key)}: in the view, not in flat timing")
             continue
         period = float(row["period"])
         for edge, table in zip(("rise", "fall"), tables):
             if table is None or row[edge] == "none":
                 continue
             value = float(row[edge])
-            if falling:
+            if clock_edge == "fall":
                 value += {"setup": -period / 2, "hold": period / 2}.get(kind, -period / 2)
             if kind in ("setup", "hold"):
                 point = {"related_pin_transition": 0.0, "constrained_pin_transition": float(row[f"slew_{edge}"])}
@@ -195,18 +205,33 @@ def compare_ports(arguments):
             difference = view - value
             compared += 1
             if arguments.verbose:
-                print(f"{port} {clock} {kind} {edge}: view {view:.4f} flat {value:.4f} difference {difference * 1000:+.1f} ps")
+                print(f"{name_of(key)} {edge}: view {view:.4f} flat {value:.4f} difference {difference * 1000:+.1f} ps")
             if abs(difference) > abs(worst[0]):
-                worst = (difference, f"{port} {clock} {kind} {edge}: view {view:.4f} ns, flat {value:.4f} ns")
+                worst = (difference, f"{name_of(key)} {edge}: view {view:.4f} ns, flat {value:.4f} ns")
+            if key not in worst_of or abs(difference) > abs(worst_of[key][0]):
+                worst_of[key] = (difference, f"{edge}: view {view:.4f} ns, flat {value:.4f} ns")
             if abs(difference) > arguments.tolerance:
-                failures.append(f"{port} {clock} {kind} {edge}: view {view:.4f} ns, flat {value:.4f} ns, "
+                failures.append(f"{name_of(key)} {edge}: view {view:.4f} ns, flat {value:.4f} ns, "
                                 f"{difference * 1000:+.1f} ps")
     for key, row in sorted(flat.items()):
         if key not in arcs and (row["rise"] != "none" or row["fall"] != "none"):
             if not skipped(key, arguments.skip):
-                failures.append(f"{' '.join(key)}: in flat timing, not in the view")
+                failures.append(f"{name_of(key)}: in flat timing, not in the view")
     if compared == 0:
         raise SystemExit("no arc compared")
+
+    # arcs of one port, clock and kind from both clock edges, each against its own edge's paths
+    for key in sorted(arcs):
+        other = key[:3] + ("fall" if key[3] == "rise" else "rise",)
+        if other not in arcs or skipped(key, arguments.skip):
+            continue
+        if key not in worst_of:
+            if key in flat:
+                failures.append(f"{name_of(key)}: not compared")
+            continue
+        difference, figures = worst_of[key]
+        print(f"{arguments.corner}: {name_of(key)} compared with the paths of its own clock edge, worst difference "
+              f"{difference * 1000:+.1f} ps ({figures})")
     print(f"{arguments.corner}: {compared} arc values compared, worst difference {worst[0] * 1000:+.1f} ps ({worst[1]})")
     for line in failures[:arguments.show]:
         print(f"FAIL {arguments.corner} {line}")
