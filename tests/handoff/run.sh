@@ -65,7 +65,7 @@ if damage gds $python tests/handoff/damage_gds.py "$handoff/gds/acq_engine.gds" 
 fi
 
 # the timing scripts damage their own copies and exit 0 only where the check failed as it must
-for test in timing_sdc_budget timing_sdc_offset timing_spef_capacitance timing_liberty_arc; do
+for test in timing_sdc_budget timing_sdc_offset timing_spef_capacitance timing_liberty_arc timing_liberty_edge; do
   if bash tests/handoff/$test.sh > "$work/$test.log" 2>&1; then
     echo "ok   $test: $(tail -1 "$work/$test.log")"
     passed=$((passed + 1))
