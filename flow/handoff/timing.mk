@@ -78,7 +78,8 @@ $(HANDOFF)/lib/acq_engine_%.lib: $(HANDOFF_TIMING_NETLISTS) $(HANDOFF)/spef/acq_
 # slack is also held to its figure with the project's constraints in that timer, within 1 ps plus the arrival
 # difference at that corner between the two constraints' reference registers: a hand-off file keeps one register
 # a clock for all three corners, the project's constraints take each corner's own. ports: the Liberty view's checks and
-# clock-to-output delays at each port within HANDOFF_TIMING_PORT_TOLERANCE of flat timing. The reset inputs are bounded
+# clock-to-output delays at each port within HANDOFF_TIMING_PORT_TOLERANCE of flat timing, each arc against the paths
+# of its own clock edge, since test_mode has checks at both edges of clk_tap. The reset inputs are bounded
 # by set_max_delay -ignore_clock_latency, and the clk_core paths to pkt_rx_ready and pkt_tx_valid by a
 # set_max_delay, not by register checks, so those arcs are not compared. The port tolerance allows for the view's
 # tables, which are interpolated between their index points: ports on long nets (scan inputs, 0.1 ns slew and
