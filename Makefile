@@ -1,5 +1,6 @@
 PROJECT_ROOT := $(CURDIR)
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 BUILD := $(PROJECT_ROOT)/build
 RTL_DIR := $(PROJECT_ROOT)/rtl
@@ -7,6 +8,11 @@ LEVELS := acq_group
 
 GROUP_RTL ?= $(RTL_DIR)/acq_pkg.sv $(RTL_DIR)/group_pkg.sv $(RTL_DIR)/acq_group.sv
 RTL_FILES = $(wildcard $(RTL_DIR)/*.sv)
+
+# the top's synthesis and layout targets (engine-synth, engine-floorplan, engine-place), and release 1.1's ECO
+# on the top's routed database (eco-source, eco-synth, engine-eco), ahead of the rules that name their files
+-include flow/acq_engine/engine.mk
+-include eco/eco.mk
 
 .PHONY: all synth group-synth group-floorplan group-place group-route group-final group-image group-routed-image group-views group-check \
   clean-group clean-engine
@@ -104,11 +110,6 @@ equiv-engine: $(BUILD)/verif/netlist/acq_engine_6_final.v $(ECO_SYNTH_NETLIST)
 	  CLOCKS="clk_core clk_pkt clk_tap" SCAN_EN=test_scan_en SCAN_OUT=test_scan_out BUDGET=$(EQUIV_BUDGET) \
 	  THREADS=$(EQUIV_THREADS) $(EQUIV_CMD)
 
-# the top's synthesis and layout targets (engine-synth, engine-floorplan, engine-place)
--include flow/acq_engine/engine.mk
-
-# release 1.1's ECO on the top's routed database (eco-source, eco-synth, engine-eco)
--include eco/eco.mk
 
 # hand-off views of acq_engine for chip integration, and their checks, in build/handoff
 HANDOFF := $(BUILD)/handoff

@@ -13,6 +13,20 @@ acq_engine,setup_slack_ns,0.32385
 acq_engine,synth_cells,42240
 acq_engine,timed_endpoints,62490
 acq_engine,wire_length_um,2.43991e+06
+acq_engine_eco,bench_acq_latency_cycles,8389
+acq_engine_eco,cell_area_um2,880909
+acq_engine_eco,core_area_um2,6.47446e+06
+acq_engine_eco,die_area_um2,6.57565e+06
+acq_engine_eco,excepted_endpoints,748
+acq_engine_eco,exceptions,13
+acq_engine_eco,hold_slack_ns,0.065574
+acq_engine_eco,max_delays_ns,106.666
+acq_engine_eco,period_ns,6.666
+acq_engine_eco,power_mw,220.74
+acq_engine_eco,setup_slack_ns,0.323847
+acq_engine_eco,synth_cells,42175
+acq_engine_eco,timed_endpoints,62487
+acq_engine_eco,wire_length_um,2.44355e+06
 acq_group,bench_acq_latency_cycles,8389
 acq_group,cell_area_um2,588223
 acq_group,core_area_um2,1.18705e+06
