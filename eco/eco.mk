@@ -15,6 +15,9 @@ ECO_SYNTH_NETLIST := $(ECO)/synth/acq_engine.v
 RELEASE_1_0_SUMS := eco/release_1_0.sha256
 RELEASE_1_0_GDS_SUMS := eco/release_1_0_gds.sha256
 
+# the specification's reach from any cell to a free spare group, in um along x plus y
+ECO_SPARE_REACH := 150
+
 # layers that the ECO may change, and those it routes on
 ECO_LAYERS := Metal1 Metal2 Metal3
 ECO_ROUTING_LAYERS := Metal2 Metal3
@@ -54,7 +57,8 @@ engine-eco-base:
 $(ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb eco/edit.tcl eco/route.tcl eco/splice.py eco/finish.tcl | engine-eco-base
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_LOGS)
-	BASE_ODB=$< ECO_LAYERS="$(ECO_LAYERS)" ECO_ROUTING_LAYERS="$(ECO_ROUTING_LAYERS)" ECO_RECORD=$(ECO_WORK)/cells.tsv \
+	BASE_ODB=$< ECO_LAYERS="$(ECO_LAYERS)" ECO_ROUTING_LAYERS="$(ECO_ROUTING_LAYERS)" SPARE_REACH=$(ECO_SPARE_REACH) \
+	  ECO_RECORD=$(ECO_WORK)/cells.tsv \
 	  ECO_NETS=$(ECO_WORK)/nets.tsv ECO_ODB=$(ECO_WORK)/edit.odb ECO_DEF=$(ECO_WORK)/edit.def \
 	  $(ECO_PNR) -log $(ECO_LOGS)/6_eco_edit.log eco/edit.tcl > /dev/null
 	LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_WORK)/edit.def ECO_NETS=$(ECO_WORK)/nets.tsv \

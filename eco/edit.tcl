@@ -33,12 +33,67 @@ proc place_of {inst} {
   lmap value [$inst getLocation] { expr {double($value) / $::dbu} }
 }
 
-# spare groups whose gates are all still tied
+# spare groups whose gates are all still tied, and the centre of each group, between its cells' centres
 set groups [dict create]
+set bounds [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_.+)_(nand|nor|inv_0|inv_1)$} [$inst getName] -> group role]} {
+  if {![regexp {^(spare_.+)_(flop_0|flop_1|nand|nor|inv_0|inv_1|gate|tie_low|tie_high)$} [$inst getName] -> group role]} {
+    continue
+  }
+  if {$role in {nand nor inv_0 inv_1}} {
     dict set groups $group $role $inst
   }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {![dict exists $bounds $group]} {
+    dict set bounds $group [list $x $y $x $y]
+  }
+  lassign [dict get $bounds $group] x0 y0 x1 y1
+  dict set bounds $group [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+set centres [dict map {group box} $bounds {
+  lassign $box x0 y0 x1 y1
+  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}]
+
+# The specification keeps a spare group within reach of every cell (along x plus y, from the cell's centre to
+# the group's), and a group with a used cell no longer counts as one. For each cell of the top, the groups
+# within reach; fill, decap and the partitions are no such cells.
+set reach $::env(SPARE_REACH)
+set covers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set near {}
+  dict for {group centre} $centres {
+    if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $reach} {
+      lappend near $group
+    }
+  }
+  lappend covers $near
+}
+
+# whether every cell keeps a group within reach once the given groups are used
+proc covered {used} {
+  foreach near $::covers {
+    set kept 0
+    foreach group $near {
+      if {$group ni $used} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      return 0
+    }
+  }
+  return 1
 }
 # the layers that the ECO may change
 set layers [dict create]
@@ -98,23 +153,48 @@ set taps [dict create]
 set record [open $::env(ECO_RECORD) w]
 puts $record "port\tgroup\tcell\tmaster\tx\ty\tpin\tnet"
 
-foreach port {trk_load pkt_rx_ready pkt_tx_valid} {
-  # the port's own buffer and the signal that it takes
-  set port_net [[$block findBTerm $port] getNet]
-  set buffer [[lindex [$port_net getITerms] 0] getInst]
-  set here [place_of $buffer]
-
-  # the nearest group still unused
-  set best ""
+# The three ports, each with its own buffer, and for each the nearest unused groups that it may take. Of
+# those, the set of one group a port with the least distance from the buffers in all is taken that leaves
+# every cell within reach of a group still free.
+set ports {trk_load pkt_rx_ready pkt_tx_valid}
+set choices {}
+foreach port $ports {
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set candidates {}
   dict for {group cells} $groups {
-    if {[unused $group $cells]} {
-      set far [distance $here [place_of [dict get $cells nand]]]
-      if {$best eq "" || $far < [lindex $best 0]} {
-        set best [list $far $group]
+    if {[unused $group $cells] && [covered [list $group]]} {
+      lappend candidates [list [distance [place_of $buffer] [place_of [dict get $cells nand]]] $group]
+    }
+  }
+  lappend choices [lrange [lsort -real -index 0 $candidates] 0 7]
+}
+set sets {}
+foreach first [lindex $choices 0] {
+  foreach second [lindex $choices 1] {
+    foreach third [lindex $choices 2] {
+      set picked [list [lindex $first 1] [lindex $second 1] [lindex $third 1]]
+      if {[llength [lsort -unique $picked]] == 3} {
+        lappend sets [list [expr {[lindex $first 0] + [lindex $second 0] + [lindex $third 0]}] $picked]
       }
     }
   }
-  lassign $best reach group
+}
+set picked {}
+foreach candidate [lsort -real -index 0 $sets] {
+  if {[covered [lindex $candidate 1]]} {
+    set picked [lindex $candidate 1]
+    break
+  }
+}
+if {![llength $picked]} {
+  utl::error FLW 963 "no set of spare groups leaves every cell within $reach um of a free group"
+}
+
+foreach port $ports group $picked {
+  # the port's own buffer and the group taken for it
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  set apart [distance [place_of $buffer] [place_of [dict get $groups $group nand]]]
   set cells [dict get $groups $group]
   set nand [dict get $cells nand]
   set inverter [dict get $cells inv_1]
@@ -191,7 +271,7 @@ foreach port {trk_load pkt_rx_ready pkt_tx_valid} {
     }
   }
   utl::info FLW 960 [format "%s: %s (%.0f um from its buffer %s), test_mode from %s, joined %.0f um from the group on %s, driver %s" \
-    $port $group $reach [$buffer getName] $test_name [expr {$far / double($dbu)}] [lindex $join 0] [$driver getName]]
+    $port $group $apart [$buffer getName] $test_name [expr {$far / double($dbu)}] [lindex $join 0] [$driver getName]]
 }
 close $record
 
