@@ -237,3 +237,104 @@ are named by their plusargs.
      - ``handoff-check`` in ``release_1_0_2``, and
        ``tests/handoff/timing_sdc_offset.sh`` (a 5 ps budget error within
        2% of sign-off's slack, failing the check).
+
+Release 1.1 adds the hold of ``trk_load``, ``pkt_rx_ready`` and
+``pkt_tx_valid`` in test mode as a metal-only ECO on release 1.0's top.
+The change and the review findings on release 1.0 that came with it were
+worked through as the plan was.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC-1
+     - high
+     - In scan shift the load unit's flip-flop shifts scan data, so
+       ``trk_load`` pulses at random and loads random rates and phases into
+       tracking loops that keep running; the two link handshake ports
+       toggle and offer or take words that mean nothing.
+     - ``test_mode`` holds the three ports low (interface specification,
+       Clocks, resets and modes), as a patch to release 1.0's RTL.
+     - ``test=test_hold``, failing on release 1.0's RTL; the scan check
+       of the final netlists with the three ports held low through every
+       shift.
+   * - EC-2
+     - medium
+     - A gate in front of a port's buffer would leave the buffer at its
+       pin but move the net from the launching register, which runs on
+       Metal4 and Metal5, onto a spare cell, so its old wire would change
+       those masks.
+     - The port's buffer keeps its input net; its output feeds a spare
+       NAND with the inverted ``test_mode``, and a spare inverter drives
+       the port net. Inverters count as port buffers.
+     - ``frozen`` (Via3 and up unchanged), ``electrical`` (port buffers),
+       ``make check-eco-masks``.
+   * - EC-3
+     - medium
+     - The router moves other nets' wires to make way for new ones, so an
+       incremental route of the changed nets changed wires of nets that
+       the ECO does not touch.
+     - The changed nets are routed in a scratch session where every other
+       wire is fixed special wiring, and only their wires are spliced into
+       the layout.
+     - ``frozen`` (every net rerouted is one of the ECO's 18, or the
+       fill), the DEF comparison in ``runs/release_1_1.rst``.
+   * - EC-4
+     - medium
+     - The nearest groups to the three port buffers lie on the column's
+       east and north edges, where each is the only group within 150 um of
+       some cells. Taking them left cells 269 um from a free group, over
+       the specification's reach, once used groups are counted out.
+     - The ECO takes, of the eight nearest groups a port, the set with the
+       least distance from the buffers in all that leaves every cell within
+       150 um of a free group: ``spare_7_3``, ``spare_13_1`` and
+       ``spare_13_3``, 199 to 368 um from the buffers.
+     - ``check-targets-engine`` (spare spacing with used groups counted
+       out, 142.9 um).
+   * - EC-5
+     - low
+     - The tie net of ``spare_14_2`` reaches Metal4, so routing it anew
+       would change that mask; two of that group's outputs also lie under
+       base wiring that the router may not move.
+     - A group qualifies only if its tie wire stays on Metal1 to Metal3.
+     - ``make check-eco-masks``, ``check-flow-eco`` (router check of the
+       whole layout).
+   * - EC-6
+     - low
+     - A branch that starts inside a RECT patch of the old ``test_mode``
+       wire was seen as open by the router's wiring check, though the metal
+       overlaps.
+     - The branch joins the old wire at one of its vias on Metal2 or
+       Metal3, a point of both wires.
+     - ``routing`` and ``lvs`` in sign-off.
+   * - RV-1
+     - low
+     - The top's worst setup path is launched 2.964 ns into the tree
+       against 1.747 ns at its capture register, behind the rate fit's
+       clock gate.
+     - None in this release: the ECO keeps release 1.0's tree. The
+       worst-path record gives the cause (a separate five-level tree below
+       the gate, hung on a leaf of the main tree) and what a balanced tree
+       would need.
+     - ``runs/worst_paths_2.rst``.
+   * - RV-2
+     - low
+     - ``handoff-check`` did not compare ``test_mode``'s ``clk_tap`` setup
+       and hold arcs, which come from both clock edges, and no record said
+       so.
+     - The check compares each clock edge's arcs with flat timing at that
+       edge.
+     - ``handoff-check``, ``tests/handoff/timing_liberty_edge.sh``.
+   * - RV-3
+     - low
+     - The integration notes named no spare cells, so neither an
+       integrator nor a later ECO could find them.
+     - ``doc/spares.rst``, written from the final DEF by
+       ``scripts/spare_table.py``, lists every group, its place and cells,
+       and which the ECO used.
+     - ``tests/eco/run.sh`` (damaged DEFs).

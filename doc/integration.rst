@@ -445,7 +445,12 @@ Modes and test pins
 ``test_mode``, ``test_scan_en`` and ``test_mbist`` are static and are
 never registered in the block, so the chip must hold them for the whole of
 a mode. ``test_mode`` high also bypasses the reset synchronizers and
-enables every clock gate. A chip that uses neither scan nor memory BIST
+enables every clock gate. Since release 1.1, ``test_mode`` high also holds
+``trk_load``, ``pkt_rx_ready`` and ``pkt_tx_valid`` low, so tracking loops
+and a packet controller that keep running while the block shifts see no
+load and no transfer; ``trk_rate``, ``trk_phase`` and ``pkt_tx_data`` may
+change then. In release 1.0 those three ports followed the flip-flops
+behind them, which shift scan data in shift mode. A chip that uses neither scan nor memory BIST
 mode ties all three low. The scan outputs are low while ``test_mode`` is
 low. The TAP pins (``test_tms``, ``test_tdi``, ``test_tdo`` with
 ``clk_tap`` and ``rst_tap_n``) follow IEEE 1149.1 and work in every mode. ``test_tdo`` changes on the falling
@@ -603,6 +608,25 @@ tree state; the manifest's log lists any change there.
        sign-off's (largest difference 1.8 ps), and within 1 ps plus the
        reference registers' arrival difference (section Constraints) of
        the slack with the project's own constraints in the same timer
+
+Spare cells
+-----------
+
+The top holds 83 spare groups in its column of rows, each of two
+flip-flops (``sg13g2_dfrbpq_1``), a NAND, a NOR, two inverters, a clock
+gate (``sg13g2_slgcp_1``) and a tie cell of each value, with every input
+tied and the flip-flops on the clock tree. A cell is named after its group
+and its role (``spare_7_4_nand``), and a group's tie nets after the group
+(``spare_7_4_low`` and ``spare_7_4_high``). The groups of the grid over the
+column are named by row and column, the others after the margin, channel or
+partition beside which the floorplan puts them. A group lies within 150 um
+of every cell of the top. The partitions hold groups of their own. The table
+below is written from the final DEF by ``scripts/spare_table.py``; release
+1.1's ECO used nine cells in three groups (``spare_7_3``, ``spare_13_1``
+and ``spare_13_3``), chosen so that every cell of the top keeps a free
+group within 150 um.
+
+.. include:: spares.rst
 
 Estimates
 ---------
