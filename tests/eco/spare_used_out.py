@@ -56,25 +56,44 @@ def main():
     sys.path.insert(0, str(ROOT / "scripts"))
     import check_targets
 
-    output = io.StringIO()
-    with contextlib.redirect_stdout(output):
-        macros, _, _ = check_targets.read_lefs([str(path) for path in (args.lef or LEFS)])
-        design = check_targets.read_def(str(damaged), spare_nets=True)
-        cells = check_targets.Cells(design, macros, ["sg13g2_fill_*"], ["sg13g2_decap_*"])
-        check_targets.check_spares(check_targets.Results(), cells, 1.0, 2.5, 150.0, design)
-    lines = output.getvalue().strip().splitlines()
+    # the damaged copy must count one group more out, and mark two cells more used, than the layout itself,
+    # which may hold groups that an ECO used
+    macros, _, _ = check_targets.read_lefs([str(path) for path in (args.lef or LEFS)])
+
+    def spare_lines(path):
+        output = io.StringIO()
+        with contextlib.redirect_stdout(output):
+            design = check_targets.read_def(str(path), spare_nets=True)
+            cells = check_targets.Cells(design, macros, ["sg13g2_fill_*"], ["sg13g2_decap_*"])
+            check_targets.check_spares(check_targets.Results(), cells, 1.0, 2.5, 150.0, design)
+        return output.getvalue().strip().splitlines()
+
+    def counted_out(lines):
+        found = [re.search(r"\b(\d+) counted out as used", line) for line in lines]
+        return [int(match.group(1)) for match in found if match]
+
+    def used_cells(path, name):
+        result = subprocess.run([sys.executable, ROOT / "scripts/spare_table.py", path, work / name],
+                                capture_output=True, text=True)
+        print(f"  {(result.stdout + result.stderr).strip()}")
+        table = (work / name).read_text() if result.returncode == 0 else ""
+        match = re.search(r"(\d+) (?:is|are) used, in (\d+) groups?", table)
+        return table, (int(match.group(1)), int(match.group(2))) if match else None
+
+    before = counted_out(spare_lines(args.def_file))
+    lines = spare_lines(damaged)
     for line in lines:
         print(f"  {line}")
-    measured = all(re.search(r"\b1 counted out as used", line) for line in lines) and len(lines) == 2
+    after = counted_out(lines)
+    measured = len(lines) == 2 and len(before) == 2 and after == [count + 1 for count in before]
     named = f"{args.group}: inv_0 A, nor A" in lines[0]
 
-    result = subprocess.run([sys.executable, ROOT / "scripts/spare_table.py", damaged, work / "used_group.rst"],
-                            capture_output=True, text=True)
-    table = (work / "used_group.rst").read_text() if result.returncode == 0 else ""
+    _, used_before = used_cells(args.def_file, "layout.rst")
+    table, used_after = used_cells(damaged, "used_group.rst")
     row = re.search(rf"   \* - ``{args.group}``\n((?:     - .*\n)+)", table)
     cells_used = [cell for cell in row.group(1).split("\n") if "used" in cell] if row else []
-    listed = cells_used == ["     - used (A)", "     - used (A)"] and "2 are used, in 1 groups" in table
-    print(f"  {(result.stdout + result.stderr).strip()}")
+    listed = (cells_used == ["     - used (A)", "     - used (A)"] and used_before is not None
+              and used_after == (used_before[0] + 2, used_before[1] + 1))
 
     if measured and named and listed:
         print("CAUGHT: the group is counted out of the spare share and spacing, and the table marks its NOR and "
