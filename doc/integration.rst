@@ -3,10 +3,13 @@ Integration notes
 
 ``acq_engine`` is delivered as one hard block for IHP SG13G2, timed at
 150 MHz at the slow corner (1.08 V, 125 C). It holds four instances of the
-partition ``acq_group`` with sixteen 256x32 SRAMs and the top's own logic,
-and it was signed off as a whole in release 1.0 (run ``release_1_0_2``:
-``engine_release_2``, SIGNOFF PASS by the release bars, with the partition's
-``group_release_2``). The chip sees a rectangle with signal
+partition ``acq_group`` with sixteen 256x32 SRAMs and the top's own logic.
+Release 1.1 is release 1.0 with one rule added, that ``test_mode`` holds
+``trk_load``, ``pkt_rx_ready`` and ``pkt_tx_valid`` low, made in metal on
+release 1.0's layout; it was signed off as a whole in run ``release_1_1``
+(``engine_eco_release_1``, SIGNOFF PASS by the release bars, with the
+partition's ``group_release_3``). Section Release 1.1 says what changed in
+each view. The chip sees a rectangle with signal
 pins on all four edges, a supply grid on TopMetal2 and every routing layer
 blocked over its area. What the ports carry is specified in the interface
 specification, section Top-level ports.
@@ -128,10 +131,10 @@ the partition's TopMetal1 pins (partition).
    * - Item
      - VDD
      - VSS
-   * - Top, at the workload's draw (``engine_release_2``)
+   * - Top, at the workload's draw (``engine_eco_release_1``)
      - 11.39 mV, 0.949%
      - 10.97 mV, 0.914%
-   * - Partition, at its own draw (``group_release_2``)
+   * - Partition, at its own draw (``group_release_3``)
      - 1.13 mV, 0.094%
      - 1.12 mV, 0.093%
    * - Block, the two added, at the draw
@@ -153,12 +156,12 @@ taken by the block and is left to the chip for its grid up to the taps. The drop
 current, since it is static.
 
 The workload, the sustained run of back-to-back acquisitions, draws
-220.74 mW (``engine_release_2``), 184.0 mA per rail at 1.2 V and 229.9 mA
+220.74 mW (``engine_eco_release_1``), 184.0 mA per rail at 1.2 V and 229.9 mA
 at 1.25 times that. Of it, each partition takes the 42.97 mW of its own run
-(``group_release_2``) and the top's own logic 48.85 mW. The highest current
+(``group_release_3``) and the top's own logic 48.85 mW. The highest current
 density in the block's grid is 29.2% of the technology's DC limit, on a
 VDD Metal1 segment, and 22.3% on VSS, on a TopMetal2 tap stub, against the
-specification's 70% (``check-targets-engine`` in ``release_1_0_2``).
+specification's 70% (``check-targets-engine`` in ``release_1_1``).
 
 Routing layers
 --------------
@@ -231,7 +234,7 @@ the port budgets count from. It was taken with the flow's extracted
 parasitics, one corner a session, in the func and shift modes, which give
 the same figures (run ``engine_clock_2``: ``scripts/clock_arrival.tcl`` on
 the final database of ``release_1_0``, whose layout ``release_1_0_2``
-rebuilt with the same DEF). Sign-off
+rebuilt with the same DEF; release 1.1 keeps that tree). Sign-off
 drives each clock pin with ``sg13g2_buf_4``.
 
 Port budgets
@@ -367,7 +370,7 @@ block's mean arrival. One file serves all three corners, so the register
 is the one whose arrival lies nearest the clock's mean at all three
 together, where the project's constraints take the register nearest the
 mean at each corner alone. The two registers' arrivals differ by at most
-1.8 ps at any corner (run ``release_1_0_2``), and ``make
+1.8 ps at any corner (runs ``release_1_0_2`` and ``release_1_1``), and ``make
 handoff-check`` holds each mode's worst slack with the two files to that
 difference plus 1 ps.
 
@@ -463,7 +466,8 @@ The block has 36 chains of mux-D flops, each of one clock domain, with scan
 input ``test_scan_in[k]`` and output ``test_scan_out[k]``. The 72 flops of
 the TAP are not scanned. Lengths are those of the final layouts, and
 ``check-scan-engine-final`` shifted through every chain of the final
-netlist with no mismatch (``release_1_0_2``).
+netlist with no mismatch, with ``trk_load``, ``pkt_rx_ready`` and
+``pkt_tx_valid`` low throughout (``release_1_1``).
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +553,7 @@ The status reaches the TAP through synchronizers, two to three
 ``clk_tap`` cycles late. Starts from the packet link and the TAP together
 give one run. Memory BIST passed on all sixteen SRAMs, started by packet
 and by the TAP, in simulation of the final netlists (``check-bist-final``
-in ``release_1_0_2``).
+in ``release_1_1``).
 
 Hand-off views
 --------------
@@ -599,15 +603,56 @@ tree state; the manifest's log lists any change there.
    * - Item
      - Value
    * - Run
-     - ``release_1_0_2`` (``runs/release_1_0.rst``)
+     - ``release_1_1`` (``runs/release_1_1.rst``)
    * - Commit in ``MANIFEST``
-     - ``72cd2a5``, tree clean
+     - ``8f6b9a4``, tree clean
    * - ``make handoff-check``
-     - PASS: LEF, manifest, GDS and Liberty port arcs (worst arc
-       difference 6.3 ps against flat timing); every slack within 2% of
-       sign-off's (largest difference 1.8 ps), and within 1 ps plus the
-       reference registers' arrival difference (section Constraints) of
-       the slack with the project's own constraints in the same timer
+     - PASS: LEF, manifest, GDS and Liberty port arcs, each against flat
+       timing at its own clock edge (worst arc difference 6.3 ps, and
+       0.5 ps on ``test_mode``'s arcs at both edges of ``clk_tap``); every
+       slack within 2% of sign-off's (largest difference 1.8 ps), and
+       within 1 ps plus the reference registers' arrival difference
+       (section Constraints) of the slack with the project's own
+       constraints in the same timer
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 holds ``trk_load``, ``pkt_rx_ready`` and ``pkt_tx_valid`` low
+while ``test_mode`` is high (section Modes and test pins). It was made in
+metal on release 1.0's layout: the port's buffer now feeds a spare NAND
+with the inverted ``test_mode``, and a spare inverter drives the port net.
+The ports' pins, the outline, every cell and its place and the partition
+are release 1.0's. The views differ from release 1.0's as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change from release 1.0
+   * - GDS
+     - Metal2, Via1, Via2 and Metal3 of 18 nets, and 398 fill shapes fewer
+       on Metal2 and Metal3 beside them; every other layer identical
+   * - LEF
+     - the same pins, shapes and obstructions; the supply pins are written
+       first, and the three ports' antenna data are their new drivers'
+   * - Liberty
+     - arcs from ``test_mode`` to the three ports, whose clock-to-output
+       tables follow the new path (setup slack at the slow corner 0.61 to
+       0.71 ns less, 1.78 ns and more); ``test_mode`` carries its new
+       loads; other pins move slightly with the coupling to the new wires
+   * - Netlist
+     - the top's: nine spare cells of ``spare_7_3``, ``spare_13_1`` and
+       ``spare_13_3`` on nine new nets; the partition's unchanged
+   * - SPEF
+     - the top's extracted anew; the partition's unchanged but for its date
+   * - SDC, taps
+     - unchanged
+
+In shift mode, where ``test_mode`` is 1, the three ports are constant and
+the views give them no timing. A chip that timed their release 1.0 arcs in
+shift has nothing to time there now.
 
 Spare cells
 -----------

@@ -30,3 +30,5 @@ group_release_1,2026-12-22,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,2
 engine_release_1,2026-12-22,acq_engine,signoff,0.324,0.00,0.066,0,0,42240,880910,2004c7f
 group_release_2,2026-12-23,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,72cd2a5
 engine_release_2,2026-12-23,acq_engine,signoff,0.324,0.00,0.066,0,0,42240,880910,72cd2a5
+group_release_3,2026-12-23,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,8f6b9a4
+engine_eco_release_1,2026-12-23,acq_engine,signoff,0.324,0.00,0.066,0,0,42175,880909,8f6b9a4
