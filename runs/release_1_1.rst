@@ -410,5 +410,5 @@ Exit criteria of release 1.0, again
 * The hand-off views are built from the final layouts and ``handoff-check`` passes, with a clean tree in
   ``MANIFEST``; the damaged views fail their checks.
 * CI passes from a clean checkout with an empty HOME: at ``8f6b9a4``, 20 passed and 0 failed in 2,363 s,
-  with ``make signoff``'s run beside it.
+  with ``make signoff``'s run beside it; at ``7e56166``, 20 passed and 0 failed in 1,742 s.
 * Not run: the kit's extra DRC rules, left out of a release of over 10,000 cells by the sign-off command.
