@@ -4,7 +4,7 @@ include tools/tools.mk
 
 BUILD := $(PROJECT_ROOT)/build
 RTL_DIR := $(PROJECT_ROOT)/rtl
-LEVELS := acq_group
+LEVELS := acq_group acq_group_175
 
 GROUP_RTL ?= $(RTL_DIR)/acq_pkg.sv $(RTL_DIR)/group_pkg.sv $(RTL_DIR)/acq_group.sv
 RTL_FILES = $(wildcard $(RTL_DIR)/*.sv)
@@ -351,3 +351,6 @@ check-antenna-group:
 check-antenna-engine:
 	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(ECO_FINAL)/acq_engine.gds acq_engine \
 	  $(BUILD)/antenna/acq_engine $(ANTENNA_THREADS)
+
+# release 2.0, the 175 MHz speed grade
+include grade_175/grade.mk

@@ -15,7 +15,7 @@ class Misses:
         if ok:
             print("pass  " + text)
         elif listable and self.known:
-            print("known " + text + " (listed in signoff/pending)")
+            print("known " + text + " (listed in tb/pending)")
         else:
             print("MISS  " + text)
             self.count += 1
@@ -61,7 +61,7 @@ def main():
     parser.add_argument("--route-check", required=True, help="log of scripts/route_check.tcl")
     parser.add_argument("--corner", action="append", default=[],
                         help="log of scripts/corner_slack.tcl at one corner; give the slow and the fast one")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--drc-report", help="the router's check of a database that the flow's route step did not write, "
                         "such as an ECO's; its count of violations is then the one judged")
     args = parser.parse_args()

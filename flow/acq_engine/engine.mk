@@ -4,6 +4,8 @@ ENGINE_BUILD = $(PROJECT_ROOT)/build/acq_engine
 ENGINE_CONFIG = $(PROJECT_ROOT)/flow/acq_engine/config.mk
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/acq_engine/base
 ENGINE_IMAGES = $(PROJECT_ROOT)/doc/images
+# the supply taps for sign-off, written by the floorplan
+ENGINE_POWER_SOURCES = $(PROJECT_ROOT)/flow/acq_engine/power_sources.toml
 
 # partition views, from the partition's flow
 PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/acq_group/results/ihp-sg13g2/acq_group/base
@@ -70,7 +72,7 @@ engine-stale: $(ENGINE_RESULTS)/1_2_yosys.v $(PARTITION_LEF) $(PARTITION_SLOW_LI
 
 engine-floorplan: engine-stale
 	$(ENGINE_FLOW) floorplan
-	cp $(ENGINE_RESULTS)/power_sources.toml $(PROJECT_ROOT)/flow/acq_engine/power_sources.toml
+	cp $(ENGINE_RESULTS)/power_sources.toml $(ENGINE_POWER_SOURCES)
 	ODB=$(ENGINE_RESULTS)/2_floorplan.odb DEF=$(ENGINE_RESULTS)/2_floorplan.def $(ENGINE_PNR) $(PROJECT_ROOT)/flow/scripts/engine_def.tcl
 	mkdir -p $(ENGINE_IMAGES)
 	LEFS="$(ENGINE_VIEW_LEFS)" DEF=$(ENGINE_RESULTS)/2_floorplan.def PNG=$(ENGINE_IMAGES)/acq_engine_floorplan.png \

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+
+parser = argparse.ArgumentParser(description="design descriptions of the speed grade's copy: the top and the partition, with paths into the copy and the core clock's period")
+parser.add_argument("--top", required=True, help="the copy's own design.json")
+parser.add_argument("--partition", required=True, help="the partition's design description, with paths from the project's root")
+parser.add_argument("--prefix", required=True, help="the copy's folder, from the project's root")
+parser.add_argument("--period", required=True, type=float, help="clk_core's period in ns")
+parser.add_argument("--out-top", required=True)
+parser.add_argument("--out-partition", required=True)
+arguments = parser.parse_args()
+
+copy_root = os.path.dirname(arguments.top)
+
+
+def moved(path):
+    if not os.path.exists(os.path.join(copy_root, path)):
+        raise SystemExit(f"design_json: {path} is not in the copy")
+    return os.path.join(arguments.prefix, path)
+
+
+def retarget(design, bench_runs):
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["bench"]["plusargs"] = bench_runs
+    design["model"] = moved(design["model"])
+    found = False
+    for clock in design["clocks"]:
+        if clock["port"] == "clk_core":
+            clock["period_ns"] = arguments.period
+            clock["target_ns"] = arguments.period
+            found = True
+    if not found or design["clocks"][0]["port"] != "clk_core":
+        # sign-off adds the first clock's period to every bench run
+        raise SystemExit("design_json: clk_core must be the first clock")
+    return design
+
+
+top = json.load(open(arguments.top))
+partition = json.load(open(arguments.partition))
+# both levels run release 1.1's bench runs, test_hold among them
+runs = list(top["bench"]["plusargs"])
+top = retarget(top, runs)
+partition = retarget(partition, runs)
+for design, path in ((top, arguments.out_top), (partition, arguments.out_partition)):
+    with open(path, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
