@@ -38,12 +38,17 @@ def retarget(design, bench_runs):
     return design
 
 
+def flow(design, level):
+    design["flow"] = {"config": f"flow/{level}_175/config.mk", "sdc": [f"constraints/{level}_175.sdc"]}
+    return design
+
+
 top = json.load(open(arguments.top))
 partition = json.load(open(arguments.partition))
 # both levels run release 1.1's bench runs, test_hold among them
 runs = list(top["bench"]["plusargs"])
-top = retarget(top, runs)
-partition = retarget(partition, runs)
+top = flow(retarget(top, runs), "acq_engine")
+partition = flow(retarget(partition, runs), "acq_group")
 for design, path in ((top, arguments.out_top), (partition, arguments.out_partition)):
     with open(path, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -12,3 +12,14 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/acq_group_175.sdc
 # A_DOUT settles 5.13 to 5.39 ns after A_CLK at the slow corner, and the read flops need their setup and the
 # 0.2 ns uncertainty after it, so the SRAM's clock must lead the flops' by about 0.6 ns.
 export SRAM_CLOCK_LEAD = 0.6
+
+# reset tree
+# rst_core_n fans out to every register here. Repair strings long chains of small buffers on such a net (3.1 ns
+# in the 150 MHz layout), so a tree of strong buffers is built after global placement, before repair, and
+# kept, with the stronger buffer above the leaves, where the wires are long. Its insertion must stay within the target: 5.714 - 1.7 - 0.2 ns less the flops' recovery time (0.33 ns)
+# leaves 3.48 ns, and the target keeps half of that for the clock tree's skew and the wires.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/reset_tree.tcl
+export RESET_TREE_PORT = rst_core_n
+export RESET_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_TARGET = 1.75

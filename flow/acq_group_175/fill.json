@@ -1,0 +1,1 @@
+../acq_group/fill.json
