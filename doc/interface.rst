@@ -189,6 +189,21 @@ engine's own record of loads and its link state are those of the flip-flops,
 and ``func`` and ``mbist``, which hold ``test_mode`` low, are unchanged by it.
 The hold has been part of the specification since release 1.1.
 
+In the 175 MHz speed grade the SRAMs are also idle while ``test_mode`` is
+high, in scan shift and in capture (``test_scan_en`` low) alike. Neither port
+of any SRAM makes an access (``A_MEN`` and ``A_BIST_MEN`` are low) and
+``A_BIST_EN`` is held low, whatever the port registers and the register
+behind ``A_BIST_EN`` hold. The gating is at each SRAM's pins, after those
+registers. ``A_BIST_EN`` is low in ``func`` outside BIST, so a rise or fall
+of ``test_mode`` outside BIST leaves it unchanged and only stops or resumes
+the accesses. ``test_mode`` must not change while BIST runs or while
+``test_mbist`` is high, because an access can then fall in the cycle before
+``A_BIST_EN`` changes, against the SRAM's rule given under Memory BIST.
+After scan shift the registers hold scan data, so ``rst_core_n`` must be low
+when ``test_mode`` falls. Release 1.1, the 150 MHz part, does not gate the
+SRAMs. In its scan test they are accessed, and ``A_BIST_EN`` switches, as the
+scan data in the registers decides.
+
 When one domain is reset alone the other domains keep running. The running
 domain learns of the reset through a synchronizer of its own, closes its side
 of every crossing with that domain, and clears its crossing state
