@@ -123,3 +123,26 @@ $(G175_ENGINE_NETLIST): $(G175_DESIGN) $(G175_ENGINE_SDC) tools/synth.tcl tools/
 .PHONY: g175-engine-place g175-engine-cts g175-engine-route g175-engine-final
 g175-engine-place g175-engine-cts g175-engine-route g175-engine-final: g175-engine-%: $(G175_ENGINE_NETLIST)
 	$(MAKE) --no-print-directory engine-$* $(G175_ENGINE_VARS)
+
+# scan shift and capture of the speed grade's netlists, with every SRAM idle and its A_BIST_EN constant while
+# test_mode is high; the project's SRAM model takes the place of the kit's, so that its errors are seen
+G175_SCAN_ROUNDS ?= 32
+G175_SCAN_OPTIONS = --capture $(G175_SCAN_ROUNDS) --sram-model tb/sram_model.sv
+
+$(VERIF)/netlist/acq_group_175_%.v: $(G175_GROUP_RESULTS)/%.odb scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	ODB=$< NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+
+$(VERIF)/netlist/acq_engine_175_%.v: $(G175_ENGINE_RESULTS)/%.odb scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	ODB=$< NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+
+.PHONY: check-scan-g175-group check-scan-g175-engine
+check-scan-g175-group: $(VERIF)/netlist/acq_group_175_$(SCAN_STAGE).v
+	python3 scripts/scan_check.py --netlist $< --top acq_group --chains 6 --liberty $(STDCELL_SLOW_LIB) $(GATE_MODELS) \
+	  $(G175_SCAN_OPTIONS) --work $(VERIF)/scan/acq_group_175_$(SCAN_STAGE)
+
+check-scan-g175-engine: $(VERIF)/netlist/acq_engine_175_$(SCAN_STAGE).v $(VERIF)/netlist/acq_group_175_$(SCAN_STAGE).v
+	python3 scripts/scan_check.py --netlist $(word 1,$^) --netlist $(word 2,$^) --top acq_engine --chains 36 \
+	  --liberty $(STDCELL_SLOW_LIB) $(GATE_MODELS) $(G175_SCAN_OPTIONS) --work $(VERIF)/scan/acq_engine_175_$(SCAN_STAGE) \
+	  --held-low trk_load --held-low pkt_rx_ready --held-low pkt_tx_valid

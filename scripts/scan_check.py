@@ -11,6 +11,9 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"^sg13g2_inv")
 AND_GATE = re.compile(r"^sg13g2_and2")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)")
+IDENTIFIER = re.compile(r"^[A-Za-z_][\w$]*$")
+SRAM_ACCESS_PINS = ("A_MEN", "A_BIST_MEN")
+SRAM_SELECT_PIN = "A_BIST_EN"
 
 
 class Module:
@@ -242,6 +245,27 @@ class Design:
                 flops.append(prefix + name)
         return flops
 
+    def macro_paths(self, module, cells, path=()):
+        # hierarchical instance paths of the given cells, as tuples of names
+        found = []
+        for cell, name, pins in self.modules[module].instances:
+            if cell in self.modules:
+                found.extend(self.macro_paths(cell, cells, path + (name,)))
+            elif cell in cells:
+                found.append(path + (name,))
+        return found
+
+    def scan_enables(self, module, prefix=""):
+        # each scan flop with the port that drives its scan enable through buffers, or None
+        found = []
+        for cell, name, pins in self.modules[module].instances:
+            if cell in self.modules:
+                found.extend(self.scan_enables(cell, prefix + name + "."))
+            elif "SCD" in pins and "SCE" in pins:
+                bit = pins["SCE"][0]
+                found.append((prefix + name, self.source_port(module, bit) if bit is not None else None))
+        return found
+
     def trace(self, module, start_bit, end_port, end_index, prefix=""):
         # follows one chain from a net to the output port bit; returns [(flop, inverted, clock)], inverted
         chain = []
@@ -309,7 +333,12 @@ class Design:
         raise ValueError(f"chain from {start_bit} does not end")
 
 
-def harness(top, chains, sync_positions, period, held_low):
+def reference(path, pin):
+    parts = [name if IDENTIFIER.match(name) else "\\" + name + " " for name in path]
+    return "dut." + ".".join(parts) + "." + pin
+
+
+def harness(top, chains, sync_positions, period, held_low, capture_rounds=0, srams=()):
     # the bench drives every clock together and checks each chain's output against its delayed input
     lengths = ", ".join(str(len(chain)) for chain, _ in chains)
     inverts = ", ".join("1'b1" if inverted else "1'b0" for _, inverted in chains)
@@ -330,6 +359,8 @@ def harness(top, chains, sync_positions, period, held_low):
             value = "scan_out"
         elif port in held_low:
             value = f"held_{held_low.index(port)}"
+        elif port == "test_scan_en" and capture_rounds:
+            value = "scan_enable"
         elif direction != "input":
             value = ""
         elif port.startswith("clk_"):
@@ -388,6 +419,63 @@ def harness(top, chains, sync_positions, period, held_low):
       if (held_high[h] == 0 && held_cycles[h] == CYCLES + LONGEST + 1) passed++;
       else failed++;
     end"""
+
+    # SRAM pins sampled in every cycle, shift and capture alike, since test_mode stays high throughout
+    capture_block = capture_run = capture_summary = ""
+    if capture_rounds:
+        names = ", ".join('"' + ".".join(path) + '"' for path in srams)
+        samples = "".join(
+            f"""
+    sample_sram({index}, {" | ".join(reference(path, pin) for pin in SRAM_ACCESS_PINS)}, {reference(path, SRAM_SELECT_PIN)});"""
+            for index, path in enumerate(srams))
+        capture_block = f"""
+  localparam int ROUNDS = {capture_rounds};
+  localparam int SRAMS = {len(srams)};
+  localparam string SRAM_NAME [SRAMS] = '{{{names}}};
+  logic scan_enable = 1'b1;
+  int capture_edges = 0;
+  int sram_cycles [SRAMS];
+  int sram_accesses [SRAMS];
+  int sram_switches [SRAMS];
+  logic sram_select [SRAMS];
+
+  function automatic void sample_sram(int index, logic access, logic select);
+    if (sram_cycles[index] > 0 && select !== sram_select[index])
+      sram_switches[index]++;
+    if (access !== 1'b0)
+      sram_accesses[index]++;
+    sram_select[index] = select;
+    sram_cycles[index]++;
+  endfunction
+
+  always @(negedge clock) begin{samples}
+  end
+"""
+        capture_run = """
+
+    // capture: random data into every chain, then one to three clock edges with the scan enable low
+    for (int r = 0; r < ROUNDS; r++) begin
+      scan_enable = 1'b1;
+      for (int e = 0; e < LONGEST; e++) begin
+        for (int c = 0; c < CHAINS; c++)
+          scan_in[c] = 1'($urandom);
+        @(negedge clock);
+      end
+      scan_enable = 1'b0;
+      repeat (1 + r % 3) begin
+        @(negedge clock);
+        capture_edges++;
+      end
+    end
+    scan_enable = 1'b1;"""
+        capture_summary = """
+    for (int s = 0; s < SRAMS; s++) begin
+      $display("sram %s: %0d cycles, %0d with an access, %0d changes of A_BIST_EN", SRAM_NAME[s], sram_cycles[s],
+               sram_accesses[s], sram_switches[s]);
+      if (sram_cycles[s] > 0 && sram_accesses[s] == 0 && sram_switches[s] == 0) passed++;
+      else failed++;
+    end
+    $display("FIGURE scan_capture_edges %0d", capture_edges);"""
     return f"""`timescale 1ns/1ps
 module scan_tb;
   localparam int CHAINS = {len(chains)};
@@ -406,7 +494,7 @@ module scan_tb;
   bit pattern [CHAINS][CYCLES];
   int mismatches [CHAINS];
   int zeros_held [SYNCS];
-{held_block}
+{held_block}{capture_block}
   {top.name} dut (
 {(","+chr(10)).join(connections)}
   );
@@ -459,7 +547,7 @@ module scan_tb;
     for (int e = CYCLES; e < CYCLES + LONGEST + 1; e++) begin
       @(negedge clock);
       check_outputs(e);{held_edges}
-    end{held_stop}
+    end{held_stop}{capture_run}
     for (int s = 0; s < SYNCS; s++)
       if (SYNC_PLACE[s] >= 0 && zeros_held[s] < fewest) fewest = zeros_held[s];
     if (SYNC_PLACE[0] >= 0) begin
@@ -470,7 +558,7 @@ module scan_tb;
       $display("chain %0d: %0d flops, %0d mismatches", c, LENGTH[c], mismatches[c]);
       if (mismatches[c] == 0) passed++;
       else failed++;
-    end{held_summary}
+    end{held_summary}{capture_summary}
     $display("FIGURE scan_shift_cycles %0d", CYCLES + LONGEST + 1);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
@@ -492,7 +580,14 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--held-low", action="append", default=[], metavar="PORT",
                         help="an output of the top that must stay low through the shift; may be repeated")
+    parser.add_argument("--capture", type=int, default=0, metavar="ROUNDS",
+                        help="after the shift, rounds of random scan data each followed by capture edges, with every SRAM "
+                             "checked idle and its A_BIST_EN constant; needs --sram-model")
+    parser.add_argument("--sram-model", help="the SRAM model whose errors fail the run, in place of every --model file "
+                                              "that defines its module")
     args = parser.parse_args()
+    if args.capture and not args.sram_model:
+        parser.error("--capture needs --sram-model")
     os.makedirs(args.work, exist_ok=True)
 
     # cell models from Liberty; the models given add the cells that Liberty leaves without a function
@@ -500,8 +595,18 @@ def main():
     subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {args.liberty}; write_verilog -noattr {cells}"],
                    check=True, stdout=subprocess.DEVNULL)
 
+    # the SRAM model replaces the models of the same cells
+    models = args.model
+    sram_cells = set()
+    if args.sram_model:
+        sram_cells = set(read_cell_pins([args.sram_model]))
+        models = [path for path in args.model if not sram_cells & set(read_cell_pins([path]))] + [args.sram_model]
+        for path in args.model:
+            if path not in models:
+                print(f"--model {path} replaced by {args.sram_model}")
+
     modules = read_netlists(args.netlist)
-    cell_pins = read_cell_pins([cells] + args.model)
+    cell_pins = read_cell_pins([cells] + models)
     design = Design(modules, cell_pins)
     top = modules[args.top]
     held_low = list(dict.fromkeys(args.held_low))
@@ -554,6 +659,11 @@ def main():
             problems.append(f"chain {index} mixes clocks {', '.join(clocks)}")
         if not chain and not any(p.startswith(f"chain {index}:") for p in problems):
             problems.append(f"chain {index} holds no flop")
+    if args.capture:
+        # a capture edge needs the scan enable low at every scan flop
+        stray = [flop for flop, source in design.scan_enables(args.top) if source != "test_scan_en"]
+        if stray:
+            problems.append(f"{len(stray)} scan flops with a scan enable not driven by test_scan_en, such as {stray[0]}")
 
     sync = re.compile(args.sync)
     sync_positions = []
@@ -576,31 +686,62 @@ def main():
         print(f"0 passed, {args.chains + len(held_low)} failed")
         return 1
 
+    srams = []
+    if args.sram_model:
+        srams = design.macro_paths(args.top, sram_cells)
+        print(f"{len(srams)} instances of {', '.join(sorted(sram_cells))}")
+        missing_pins = [pin for cell in sram_cells for pin in SRAM_ACCESS_PINS + (SRAM_SELECT_PIN,)
+                        if pin not in cell_pins[cell]]
+        if not srams or missing_pins:
+            print(f"--sram-model: no instance in {args.top}, or no pin {', '.join(missing_pins)}")
+            print(f"0 passed, {args.chains + len(held_low) + 1} failed")
+            return 1
+
     # shift simulation
     bench = os.path.join(args.work, "scan_tb.sv")
     with open(bench, "w") as handle:
-        handle.write(harness(top, chains, sync_positions, args.period, held_low))
+        handle.write(harness(top, chains, sync_positions, args.period, held_low, args.capture, srams))
     build = os.path.join(args.work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-DFUNCTIONAL",
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_tb", "-Mdir", build,
-               cells, stub_file] + args.model + args.netlist + [bench]
+               cells, stub_file] + models + args.netlist + [bench]
     with open(os.path.join(args.work, "build.log"), "w") as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
         print(f"build failed, see {args.work}/build.log")
         print(f"0 passed, {args.chains + len(held_low)} failed")
         return 1
+    # with an SRAM model the run goes on past its errors, which are counted here
+    simulation = [os.path.join(build, "Vscan_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"]
+    if args.sram_model:
+        simulation.append("+verilator+error+limit+1000000000")
     with open(os.path.join(args.work, "run.log"), "w") as log:
-        run = subprocess.run([os.path.join(build, "Vscan_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"],
-                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1200)
+        run = subprocess.run(simulation, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1200)
         log.write(run.stdout)
     lines = [line for line in run.stdout.splitlines() if not line.startswith("- ")]
-    print("\n".join(lines))
-    if not lines or not re.match(r"^\d+ passed, \d+ failed$", lines[-1]):
-        print(f"0 passed, {args.chains + len(held_low)} failed")
+    if not args.sram_model:
+        print("\n".join(lines))
+        if not lines or not re.match(r"^\d+ passed, \d+ failed$", lines[-1]):
+            print(f"0 passed, {args.chains + len(held_low)} failed")
+            return 1
+        return 0 if run.returncode == 0 and lines[-1].endswith(" 0 failed") else 1
+
+    errors = [line for line in lines if "%Error" in line]
+    lines = [line for line in lines if "%Error" not in line and not line.startswith("-Info")]
+    print("\n".join(lines[:-1]))
+    for line in errors[:3]:
+        print(line)
+    rule = sum("access next to a change of A_BIST_EN" in line for line in errors)
+    print(f"SRAM model errors: {len(errors)}, of which {rule} for an access next to a change of A_BIST_EN")
+    tally = re.match(r"^(\d+) passed, (\d+) failed$", lines[-1]) if lines else None
+    if not tally:
+        print(f"0 passed, {args.chains + len(held_low) + len(srams) + 1} failed")
         return 1
-    return 0 if run.returncode == 0 and lines[-1].endswith(" 0 failed") else 1
+    passed = int(tally.group(1)) + (not errors)
+    failed = int(tally.group(2)) + bool(errors)
+    print(f"{passed} passed, {failed} failed")
+    return 0 if run.returncode == 0 and failed == 0 else 1
 
 
 if __name__ == "__main__":
