@@ -106,9 +106,12 @@ if {$mode in {func mbist}} {
   set_false_path -to [get_ports test_scan_out*]
 }
 if {$mode eq "flow"} {
-  # test_mode and test_mbist are static; the layout's mode times them from the clock edge with no outside
-  # delay, so that their wires to the partitions, the clock gates and the scan output gates stay short
-  set_input_delay {*}$core_outside 0.0 [get_ports {test_mode test_mbist}]
+  # test_mode and test_mbist are static; the layout's mode times them from the clock's source edge with no
+  # outside delay, so that their wires to the partitions, the clock gates and the scan output gates stay short.
+  # No register launches them, so they do not count from the registers' mean arrival as the other inputs do:
+  # at 5.714 ns that left the net from test_mode to the clk_pkt scan output 2.0 ns, which repair could not meet
+  # with a pin on the south edge and loads across the die.
+  set_input_delay -clock clk_core 0.0 [get_ports {test_mode test_mbist}]
 }
 
 # asynchronous resets
