@@ -123,3 +123,4 @@ $(G175_ENGINE_NETLIST): $(G175_DESIGN) $(G175_ENGINE_SDC) tools/synth.tcl tools/
 .PHONY: g175-engine-place g175-engine-cts g175-engine-route g175-engine-final
 g175-engine-place g175-engine-cts g175-engine-route g175-engine-final: g175-engine-%: $(G175_ENGINE_NETLIST)
 	$(MAKE) --no-print-directory engine-$* $(G175_ENGINE_VARS)
+include grade_175/handoff.mk

@@ -284,7 +284,7 @@ def check_supply(name, def_pin, lef_pin, sources):
     return faults
 
 
-def check_manifest(results, manifest_path, root):
+def check_manifest(results, manifest_path, root, product):
     faults = []
     lines = Path(manifest_path).read_text().splitlines()
     header = dict(line.split(None, 1) for line in lines[:2] if len(line.split(None, 1)) == 2)
@@ -292,8 +292,14 @@ def check_manifest(results, manifest_path, root):
         faults.append("no commit on the first line")
     if header.get("tree") not in ("clean", "dirty"):
         faults.append("no tree state (clean or dirty) on the second line")
+    # a product other than release 1.1 is named on the third line
+    named = lines[2].split(None, 1)[1] if len(lines) > 2 and lines[2].startswith("product ") else None
+    if named != product:
+        faults.append(f"the manifest names the product {named or 'of release 1.1'}, the check expects "
+                      f"{product or 'release 1.1'}")
     listed = {}
-    for number, line in enumerate(lines[2:], 3):
+    start = 3 if named else 2
+    for number, line in enumerate(lines[start:], start + 1):
         match = re.fullmatch(r"([0-9a-f]{64})  (\S.*)", line)
         if not match:
             faults.append(f"line {number} is not a checksum and a path: {line!r}")
@@ -318,7 +324,8 @@ def check_manifest(results, manifest_path, root):
         if digest.hexdigest() != checksum:
             faults.append(f"{path}: checksum differs from the manifest")
     commit = header.get("commit", "none")[:12]
-    results.report("manifest", faults, f"{len(listed)} files match their checksums, commit {commit}, tree {header.get('tree')}")
+    results.report("manifest", faults, f"{len(listed)} files match their checksums, commit {commit}, tree {header.get('tree')}"
+                   + (f", product {named}" if named else ""))
 
 
 def main():
@@ -328,6 +335,8 @@ def main():
     parser.add_argument("--sources", required=True, help="TOML with the taps of each rail")
     parser.add_argument("--manifest")
     parser.add_argument("--root", help="folder whose files the manifest lists")
+    parser.add_argument("--product", help="the product that the manifest must name; without it, release 1.1, "
+                        "whose manifest names none")
     args = parser.parse_args()
 
     for path in (args.lef, args.definition, args.sources, args.manifest):
@@ -342,7 +351,7 @@ def main():
         sources = tomllib.load(handle).get("power", {}).get("sources", {})
     check_views(results, lef, definition, sources)
     if args.manifest:
-        check_manifest(results, args.manifest, args.root or Path(args.manifest).parent)
+        check_manifest(results, args.manifest, args.root or Path(args.manifest).parent, args.product)
 
     if results.faults:
         print(f"handoff check: FAIL, {results.faults} fault(s)")

@@ -2,6 +2,7 @@ import argparse
 import bisect
 import csv
 import fnmatch
+import hashlib
 import json
 import re
 import sys
@@ -252,8 +253,20 @@ def compare_slack(arguments):
     is smaller than that tenth; against the project's own constraints in the same timer, within 1 ps plus the
     largest arrival difference between the two constraints' reference registers at that corner; and each port's
     slack within the same 2% of its slack with the project's constraints."""
-    figures = json.load(open(arguments.report)).get("figures", {})
+    report = json.load(open(arguments.report))
+    figures = report.get("figures", {})
     failed = False
+    if arguments.layout:
+        digest = hashlib.sha256()
+        with open(arguments.layout, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        judged = [path for path, checksum in report.get("inputs", {}).items() if checksum == digest.hexdigest()]
+        if not judged:
+            print(f"FAIL {arguments.report} ({report.get('name')}) was not run on {arguments.layout}")
+            failed = True
+        else:
+            print(f"sign-off run {report.get('name')} judged {arguments.layout} as {judged[0]}")
     rows = list(csv.DictReader(open(arguments.results), delimiter="\t"))
 
     def result(source, mode, corner, check):
@@ -269,8 +282,13 @@ def compare_slack(arguments):
     offsets = reference_offsets(arguments.references)
     if offsets is None:
         return False
-    print("mode   corner check   sign-off  hand-off  difference  tolerance       project  difference   bound")
     periods = {mode: core_period(f"{arguments.sdc_dir}/acq_engine_{mode}.sdc") for mode in ("func", "shift", "mbist")}
+    for mode in ("func", "mbist"):
+        if abs(periods[mode] - arguments.period) > 0.0005:
+            print(f"FAIL {mode}: clk_core period {periods[mode]:.4f} ns in the hand-off constraints, "
+                  f"the product's is {arguments.period:.4f} ns")
+            failed = True
+    print("mode   corner check   sign-off  hand-off  difference  tolerance       project  difference   bound")
     for mode in ("func", "shift", "mbist"):
         period = periods[mode]
         for corner in ("slow", "typ", "fast"):
@@ -401,6 +419,8 @@ slack.add_argument("--report", required=True)
 slack.add_argument("--results", required=True)
 slack.add_argument("--references", required=True)
 slack.add_argument("--sdc-dir", required=True)
+slack.add_argument("--period", type=float, required=True, help="the product's clk_core period in func and mbist, ns")
+slack.add_argument("--layout", help="the final DEF that the sign-off run must have read")
 slack.add_argument("--judged", nargs="+", default=["slow", "fast"], help="corners whose slack sign-off judges")
 arguments = parser.parse_args()
 if arguments.command == "slack":

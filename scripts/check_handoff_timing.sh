@@ -10,6 +10,8 @@ mkdir -p "$WORK"
 SDC_DIR=${SDC_DIR:-$HANDOFF/sdc}
 SPEF_DIR=${SPEF_DIR:-$HANDOFF/spef}
 LIBERTY_DIR=${LIBERTY_DIR:-$HANDOFF/lib}
+CONSTRAINTS=${CONSTRAINTS:-constraints/acq_engine.sdc}
+PERIOD=${PERIOD:-6.666}
 
 corner_libs() {
   case $1 in
@@ -48,7 +50,7 @@ if [ "$check" = slack ]; then
         if [ $source = handoff ]; then
           constraints=(SDC=$SDC_DIR/acq_engine_$mode.sdc)
         else
-          constraints=(SDC=constraints/acq_engine.sdc MODE=$mode)
+          constraints=(SDC=$CONSTRAINTS MODE=$mode)
         fi
         env LIBS="$(corner_libs $corner) $(corner_views $corner)" NETLIST=$TOP_NETLIST SPEF=$SPEF_DIR/acq_engine_$corner.spef \
           "${constraints[@]}" timeout 900 $TIMER scripts/check_handoff_timing.tcl > "$log" 2>&1
@@ -70,7 +72,8 @@ if [ "$check" = slack ]; then
       done
     done
   done
-  python3 scripts/check_handoff_timing.py slack --report "$REFERENCE" --results "$results" --references "$references" --sdc-dir "$SDC_DIR" || failed=1
+  python3 scripts/check_handoff_timing.py slack --report "$REFERENCE" --results "$results" --references "$references" --sdc-dir "$SDC_DIR" \
+    --period "$PERIOD" ${LAYOUT:+--layout "$LAYOUT"} || failed=1
 elif [ "$check" = ports ]; then
   : "${SKIP:?}" "${TOLERANCE:?}"
   skips=()
@@ -79,7 +82,7 @@ elif [ "$check" = ports ]; then
     log=$WORK/ports_$corner.log
     LIBS="$(corner_libs $corner)" TOP_NETLIST=$TOP_NETLIST PARTITION_NETLIST=$PARTITION_NETLIST \
       TOP_SPEF=$SPEF_DIR/acq_engine_$corner.spef PARTITION_SPEF=$SPEF_DIR/acq_group_$corner.spef \
-      PARTITIONS="u_group0 u_group1 u_group2 u_group3" SDC=constraints/acq_engine.sdc TABLE=$WORK/ports_$corner.tsv \
+      PARTITIONS="u_group0 u_group1 u_group2 u_group3" SDC=$CONSTRAINTS TABLE=$WORK/ports_$corner.tsv \
       timeout 900 $PNR scripts/check_handoff_timing_ports.tcl > "$log" 2>&1
     if [ $? -ne 0 ] || grep -q "^Error\|^\[ERROR" "$log"; then
       echo "FAIL $corner: the flat session failed, see $log"

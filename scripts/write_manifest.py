@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--root", required=True, help="hand-off folder")
     parser.add_argument("--repository", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--product", help="the product whose views these are, where it is not release 1.1")
     parser.add_argument("--drawn", action="append", default=[],
                         help="a folder of the work tree that the build itself writes (the layout pictures); "
                              "changes there do not make the tree dirty, and are listed in the log")
@@ -38,8 +39,10 @@ def main():
     if not files:
         sys.exit(f"write_manifest: {root} holds no file")
 
-    # sha256sum -c reads the lines after the first two
+    # sha256sum -c reads the lines after the header: two lines, three with a product
     lines = [f"commit {commit}", f"tree {'dirty' if changed else 'clean'}"]
+    if args.product:
+        lines.append(f"product {args.product}")
     for path in files:
         digest = hashlib.sha256()
         with open(path, "rb") as handle:
@@ -50,7 +53,8 @@ def main():
     temporary.write_text("\n".join(lines) + "\n")
     temporary.replace(out)
     print(f"write_manifest: {len(files)} files, commit {commit[:12]}, tree {lines[1].split()[1]}"
-          + (f" ({len(changed)} paths changed)" if changed else ""))
+          + (f" ({len(changed)} paths changed)" if changed else "")
+          + (f", product {args.product}" if args.product else ""))
 
 
 if __name__ == "__main__":

@@ -7,6 +7,8 @@ HANDOFF_GROUP_DEF := $(BUILD)/acq_group/final/acq_group.def
 HANDOFF_NETLISTS := $(BUILD)/verif/netlist
 HANDOFF_SOURCES := flow/acq_engine/power_sources.toml
 HANDOFF_WORK := $(BUILD)/handoff_work
+# the product that the manifest names; release 1.1's names none
+HANDOFF_PRODUCT ?=
 
 # GatPoly gets no fill shapes: the cells' poly meets its density, which check-targets-engine measures
 HANDOFF_FILL_LAYERS ?= Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
@@ -69,7 +71,8 @@ $(HANDOFF)/netlist/acq_engine_blackbox.v: $(HANDOFF)/netlist/acq_engine.v $(HAND
 
 # The timing views come from handoff-timing; with that target missing or failing, no manifest is written.
 handoff: handoff-physical handoff-timing
-	python3 scripts/write_manifest.py --root $(HANDOFF) --repository $(PROJECT_ROOT) --drawn doc/images --out $(HANDOFF)/MANIFEST
+	python3 scripts/write_manifest.py --root $(HANDOFF) --repository $(PROJECT_ROOT) --drawn doc/images --out $(HANDOFF)/MANIFEST \
+	  $(if $(HANDOFF_PRODUCT),--product "$(HANDOFF_PRODUCT)")
 
 handoff-check: handoff-check-physical handoff-check-timing
 
@@ -80,6 +83,7 @@ endif
 
 handoff-check-physical:
 	python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/lef/acq_engine.lef --def $(HANDOFF_ENGINE_DEF) \
-	  --sources $(HANDOFF)/lef/acq_engine_taps.toml --manifest $(HANDOFF)/MANIFEST --root $(HANDOFF)
+	  --sources $(HANDOFF)/lef/acq_engine_taps.toml --manifest $(HANDOFF)/MANIFEST --root $(HANDOFF) \
+	  $(if $(HANDOFF_PRODUCT),--product "$(HANDOFF_PRODUCT)")
 	$(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF)/gds/acq_engine.gds --def $(HANDOFF_ENGINE_DEF) \
 	  --partition-def $(HANDOFF_GROUP_DEF) --fill $(HANDOFF_FILL_LAYERS)

@@ -19,4 +19,4 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name acq_engine_$::env(CORNER) $::env(LIBERTY)
+write_timing_model -library_name $::env(LIBRARY)_$::env(CORNER) $::env(LIBERTY)

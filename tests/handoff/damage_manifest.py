@@ -11,9 +11,10 @@ def main():
     args = parser.parse_args()
 
     lines = Path(args.manifest).read_text().splitlines()
-    checksum, path = lines[2].split("  ", 1)
+    first = 3 if lines[2].startswith("product ") else 2
+    checksum, path = lines[first].split("  ", 1)
     flipped = checksum[:-1] + ("0" if checksum[-1] != "0" else "1")
-    lines[2] = f"{flipped}  {path}"
+    lines[first] = f"{flipped}  {path}"
     print(f"damage_manifest: checksum of {path} changed")
     print(f"damage_manifest: {lines[-1].split('  ', 1)[1]} left out")
     Path(args.out).write_text("\n".join(lines[:-1]) + "\n")
