@@ -673,6 +673,170 @@ group within 150 um.
 
 .. include:: spares.rst
 
+175 MHz speed grade
+-------------------
+
+The speed grade is a second product of the same block, with ``clk_core`` at
+175 MHz (5.714 ns) at the slow corner in func and mbist. It is synthesized
+and laid out again from release 1.1's RTL, with the changes that the
+shorter period needs, on release 1.1's floorplan, and it takes the 150 MHz
+part's place on the chip. Release 1.1 remains the 150 MHz product.
+
+What stays
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As release 1.1
+   * - Outline and abstract
+     - 2,923.68 x 2,249.10 um, ``CLASS BLOCK``, R0 only, obstruction over
+       the whole outline on Metal1 to TopMetal2 (section Footprint)
+   * - Pins
+     - the same names, directions, layers, shapes and order, in the LEF
+       and the netlists of the block and of ``acq_group`` (section Pins)
+   * - GDS
+     - the same top cell and outline, with the four partitions at the
+       same places
+   * - Function
+     - the same behaviour at the ports, cycle for cycle, including the
+       acquisition latency and the ``test_mode`` hold of release 1.1
+   * - Clocks and budgets
+     - ``clk_pkt`` at 100 MHz, ``clk_tap`` at 20 MHz, scan shift at
+       25 MHz, the uncertainties and every port budget in ns (section Port
+       budgets)
+   * - Supply grid and taps
+     - the same straps, trunks and six taps a rail (section Supply)
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Speed grade
+   * - Liberty
+     - timed at 5.714 ns from the speed grade's own constraints, one view
+       a corner; the libraries are named ``acq_engine_175_slow``,
+       ``_typ`` and ``_fast``, and the cell is ``acq_engine``
+   * - SDC
+     - ``clk_core`` at 5.714 ns in func and mbist; the bounds that are one
+       ``clk_core`` period (the core reset and the crossings with
+       ``clk_core``) follow it. The shift file equals release 1.1's but
+       for the reference registers.
+   * - Netlists, SPEF, GDS
+     - those of the speed grade's own layout, with other internal cell
+       and net names
+   * - LEF
+     - the antenna data of the new layout; the supply pins are written
+       after the signal pins
+   * - Mean clock arrival
+     - that of the speed grade's own clock tree, which the reference
+       registers of the hand-off constraints stand for. The figures in
+       section Clocks are release 1.1's, so the chip should time these
+       ports with the speed grade's Liberty views.
+   * - SRAMs in scan test
+     - idle while ``test_mode`` is high, in shift and in capture
+   * - Supply current
+     - higher, with the static drop (section Supply below)
+
+While ``test_mode`` is high, no SRAM is accessed on either port and each
+SRAM's ``A_BIST_EN`` is held constant. The gating is at the macro's pins,
+after the port registers, so a scan pattern's shift or capture cycles never
+read or write an SRAM. Release 1.1 does not hold the SRAMs in scan test.
+
+A BIST run takes the same 2,570 ``clk_core`` cycles, 14.7 us at 175 MHz.
+The chain lengths in section Scan chains and the spare table in section
+Spare cells are those of release 1.1's layout. They were not measured on
+the speed grade's layout.
+
+Supply
+~~~~~~
+
+The block's own shares of the static drop, 1.3% at the top and 0.3% in a
+partition at the draw, and the specification's 2% at 1.25 times the draw
+are the same for both products. The speed grade draws more current, so it
+leaves less of the 2% to the chip's grid up to the taps, and a chip grid
+sized for the 150 MHz part must be checked again against the figures below.
+The speed grade's figures come from its sign-off run
+(|SUPPLY_175_RUN|), with the workload simulated at 5.714 ns, and rest on
+the same estimates as release 1.1's (section Estimates).
+
+.. list-table:: Supply current per rail at 1.2 V
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 150 MHz (release 1.1)
+     - 175 MHz
+   * - Workload's power
+     - 220.74 mW
+     - |SUPPLY_175_POWER_MW| mW
+   * - Current per rail at the workload's draw
+     - 184.0 mA
+     - |SUPPLY_175_CURRENT_MA| mA
+   * - Current per rail at 1.25 times the draw
+     - 229.9 mA
+     - |SUPPLY_175_CURRENT_125_MA| mA
+   * - Highest current density, VDD and VSS, against the specification's
+       70%
+     - 29.2% and 22.3%
+     - |SUPPLY_175_DENSITY_VDD| and |SUPPLY_175_DENSITY_VSS|
+
+.. list-table:: Static drop, at the typical corner
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Item
+     - 150 MHz, VDD
+     - 150 MHz, VSS
+     - 175 MHz, VDD
+     - 175 MHz, VSS
+   * - Top, at the draw
+     - 11.39 mV, 0.949%
+     - 10.97 mV, 0.914%
+     - |SUPPLY_175_TOP_DROP_VDD|
+     - |SUPPLY_175_TOP_DROP_VSS|
+   * - Partition, at its own draw
+     - 1.13 mV, 0.094%
+     - 1.12 mV, 0.093%
+     - |SUPPLY_175_PARTITION_DROP_VDD|
+     - |SUPPLY_175_PARTITION_DROP_VSS|
+   * - Block, at the draw
+     - 12.52 mV, 1.04%
+     - 12.08 mV, 1.01%
+     - |SUPPLY_175_BLOCK_DROP_VDD|
+     - |SUPPLY_175_BLOCK_DROP_VSS|
+   * - Block, at 1.25 times the draw
+     - 15.65 mV, 1.30%
+     - 15.10 mV, 1.26%
+     - |SUPPLY_175_BLOCK_DROP_125_VDD|
+     - |SUPPLY_175_BLOCK_DROP_125_VSS|
+   * - Left to the chip's grid up to the taps, at 1.25 times the draw
+     - 8.35 mV, 0.70%
+     - 8.90 mV, 0.74%
+     - |SUPPLY_175_LEFT_VDD|
+     - |SUPPLY_175_LEFT_VSS|
+
+Hand-off
+~~~~~~~~
+
+``make handoff-175`` builds the speed grade's views into
+``build/handoff_175`` from the final databases of both of its levels, with
+the same files as release 1.1's (section Hand-off views), and rebuilds no
+layout. The final netlists are written from each level's own final
+database. ``MANIFEST`` names the product on a third line,
+``product 175 MHz speed grade``, after the commit and the tree state.
+``make handoff-check-175`` makes release 1.1's checks on these views and
+compares their slack with the speed grade's own sign-off run, which must
+have read the same final DEF. It also holds the period of ``clk_core`` in
+the func and mbist constraints at 5.714 ns, so a 150 MHz file in the
+speed grade's folder fails.
+
 Estimates
 ---------
 

@@ -3,6 +3,7 @@
 # and its own sign-off run, and like release 1.1's they rebuild no layout.
 G175_HANDOFF := $(BUILD)/handoff_175
 G175_VERIF := $(BUILD)/verif_175
+G175_HANDOFF_CHECK := $(BUILD)/handoff_check_175
 G175_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine_175
 
 # final netlists, each written from its level's final database
@@ -23,7 +24,7 @@ G175_HANDOFF_VARS = HANDOFF=$(G175_HANDOFF) HANDOFF_PRODUCT="175 MHz speed grade
   HANDOFF_TIMING_PARTITION_LEF=$(G175_GROUP_RESULTS)/acq_group.lef HANDOFF_TIMING_CONSTRAINTS=constraints/acq_engine_175.sdc \
   HANDOFF_TIMING_PERIOD=$(G175_PERIOD) HANDOFF_TIMING_LIBRARY=acq_engine_175 \
   HANDOFF_TIMING_REFERENCE=$(G175_SIGNOFF_OUT)/report.json HANDOFF_TIMING_REFERENCE_LAYOUT=$(G175_ENGINE_FINAL)/acq_engine.def \
-  HANDOFF_TIMING_WORK=$(BUILD)/handoff_check_175/timing
+  HANDOFF_TIMING_WORK=$(G175_HANDOFF_CHECK)/timing
 
 .PHONY: handoff-175 handoff-check-175
 handoff-175:
