@@ -146,3 +146,5 @@ check-scan-g175-engine: $(VERIF)/netlist/acq_engine_175_$(SCAN_STAGE).v $(VERIF)
 	python3 scripts/scan_check.py --netlist $(word 1,$^) --netlist $(word 2,$^) --top acq_engine --chains 36 \
 	  --liberty $(STDCELL_SLOW_LIB) $(GATE_MODELS) $(G175_SCAN_OPTIONS) --work $(VERIF)/scan/acq_engine_175_$(SCAN_STAGE) \
 	  --held-low trk_load --held-low pkt_rx_ready --held-low pkt_tx_valid
+
+include grade_175/handoff.mk
