@@ -281,7 +281,10 @@ SIGNOFF_RELEASE ?=
 # the top is signed off as release 1.1, whose configuration freezes release 1.0's layout
 ENGINE_SIGNOFF_CONFIG ?= signoff/acq_engine_eco.toml
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine_eco
-SIGNOFF_STEPS ?= group-final engine-final engine-eco eco-synth check-eco-masks equiv-engine signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
+# Both products' layouts come first, one after the other; then release 1.1's checks and the speed grade's run
+# side by side, each in its own lane (scripts/lanes.sh), the speed grade's steps from grade_175/.
+SIGNOFF_LAYOUT_STEPS ?= group-final engine-final engine-eco g175-group-final g175-engine-final
+SIGNOFF_STEPS ?= eco-synth check-eco-masks equiv-engine signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
   check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing check-antenna-group \
   check-antenna-engine handoff handoff-check
 
@@ -289,7 +292,8 @@ SIGNOFF_STEPS ?= group-final engine-final engine-eco eco-synth check-eco-masks e
   check-targets-group check-targets-engine check-flat-timing
 
 signoff:
-	LOG_DIR=$(BUILD)/signoff/steps scripts/ci.sh $(SIGNOFF_STEPS)
+	LOG_DIR=$(BUILD)/signoff/steps scripts/ci.sh $(SIGNOFF_LAYOUT_STEPS)
+	LOG_DIR=$(BUILD)/signoff/steps scripts/lanes.sh "$(SIGNOFF_STEPS)" "$(G175_SIGNOFF_STEPS)"
 
 signoff-run-group:
 	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(GROUP_SIGNOFF_OUT)

@@ -338,3 +338,115 @@ worked through as the plan was.
        ``scripts/spare_table.py``, lists every group, its place and cells,
        and which the ECO used.
      - ``tests/eco/run.sh`` (damaged DEFs).
+
+Release 2.0 adds the 175 MHz speed grade. Its plan (design plan, Speed grade:
+175 MHz) was worked through in the same way, against the 150 MHz release
+records, its constraints and the bench, together with the findings on
+release 1.1 that the speed grade answers.
+
+.. list-table:: Release 2.0, the 175 MHz speed grade
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - high
+     - Holding the SRAMs idle only while ``test_scan_en`` is high leaves the
+       capture cycle (``test_mode`` high, ``test_scan_en`` low), in which the
+       port registers and the register behind ``A_BIST_EN`` hold scan data,
+       so an access can fall next to a switch of ``A_BIST_EN``.
+     - The SRAMs are idle while ``test_mode`` is high, in shift and capture:
+       ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` gated at the SRAM's pins
+       (interface specification, Clocks, resets and modes).
+     - ``check-scan-group-175`` and ``check-scan-engine-175`` with capture
+       rounds and the project's SRAM model: silent on the speed grade,
+       errors on release 1.1's netlists; bench run ``test=test_hold``.
+   * - SG-2
+     - medium
+     - The bench's core clock defaults to 6.666 ns, so the speed grade's
+       bench would run the link's crossings at the 150 MHz clock ratio.
+     - The speed grade's design descriptions give ``clk_core`` 5.714 ns,
+       which sign-off passes to every bench run as ``period_ns``; the
+       project's own bench runs pass it too.
+     - The bench's first line in each run's log (sign-off's ``bench`` and
+       ``gatesim``, ``check-bist-175``).
+   * - SG-3
+     - high
+     - Activity from a simulation at 6.666 ns on a 5.714 ns layout
+       understates power, drop and current density by about 14%.
+     - The workload run that gives power runs at 5.714 ns.
+     - ``power`` and ``ir`` of both speed-grade levels in sign-off;
+       ``check-targets-engine-175`` at 1.25 times the draw.
+   * - SG-4
+     - high
+     - The partition's constraints split each top-to-partition path in
+       absolute ns (4.0 ns outside), which at 5.714 ns leaves the partition
+       1.514 ns and no longer adds up to the path; reset and scan enable
+       alike.
+     - The split is derived from the period in the plan (Budgets across
+       the partition's edge) and written in both levels' constraints.
+     - ``check-flat-timing-175`` against sign-off's worst slacks at both
+       levels.
+   * - SG-5
+     - medium
+     - Pulling the SRAM clocks ahead and balancing the fit's subtree move
+       hold, and the read depends on the SRAM clock against its read flops.
+     - Both are set in the tree step before repair, and hold is repaired at
+       both corners after it.
+     - Clock arrivals in the plan; hold at the fast and slow corners in
+       sign-off.
+   * - SG-6
+     - high
+     - The partition's reset recovery (+0.907 ns at 6.666 ns) falls to about
+       -0.05 ns at 5.714 ns with the same split.
+     - The reset's split is derived again (1.7 ns outside) and the
+       partition's reset gets a tree of strong buffers with a 1.75 ns
+       insertion target, built after global placement and kept through
+       repair. No register stage is added.
+     - Recovery and removal in sign-off at both levels and in
+       ``check-flat-timing-175``; the tree step fails over its target
+       (seen at 1.88 ns with ``sg13g2_buf_8`` alone).
+   * - SG-7
+     - medium
+     - The supply current rises about 17%, which a chip grid built to the
+       150 MHz notes would not allow for.
+     - The integration notes give the speed grade's current per rail, the
+       block's drop and what is left to the chip's grid.
+     - Sign-off's ``power`` and ``ir`` on the speed grade; integration
+       notes.
+   * - SG-8
+     - medium
+     - The records named three worst paths per level and check, so other
+       endpoints within 0.952 ns were neither counted nor named.
+     - The plan counts them by group and unit from release 1.1's sign-off
+       reports, before any change.
+     - The plan (Paths within 0.952 ns at 150 MHz); placed timing at
+       5.714 ns.
+   * - RV-1
+     - medium
+     - The fit's and the CORDIC's registers are clocked about 1.1 ns after
+       the main tree's, behind their clock gates; at 5.714 ns this must be
+       balanced, not explained.
+     - Each gate's clock pin is moved up the main tree by the difference of
+       the mean arrivals before repair.
+     - Arrivals in the plan (Clocks and resets); setup and hold in sign-off.
+   * - R4-1
+     - high
+     - In release 1.1's scan shift the SRAMs take random accesses and
+       ``A_BIST_EN`` switches next to them; a gate-level run with the scan
+       enable high fired the SRAM model's error.
+     - As SG-1, in the speed grade only. Release 1.1 keeps the weakness.
+     - As SG-1.
+   * - RS-1
+     - low
+     - The bench's run ``resets`` waits 12 packet cycles against a
+       20-cycle core window; at 5.714 ns the core reset can fall one cycle
+       after the cycle that its comment names, so the run covers a
+       neighbouring cycle.
+     - None: the bench is release 1.1's and stays unchanged. Listed as a
+       weakness of the speed grade's verification.
+     - README, Known weaknesses.

@@ -440,3 +440,251 @@ chain ends on a synchronizer's first stage. Scan outputs are gated by
 ``test_mode``. The static test inputs and the partition's reset are never
 registered. The TAP's registers stay off the chains. Each partition has one
 March C- engine for its four SRAMs, started by the top's BIST sequencer.
+
+Speed grade: 175 MHz
+--------------------
+
+The speed grade is a second product of the same block, for faster tape. It
+runs ``clk_core`` at 5.714 ns at the slow corner in ``func`` and ``mbist``
+and keeps everything else that the integrator sees: the function of release
+1.1 cycle for cycle, the test-mode hold included, the ports, pin places and
+pin order of both levels, the outline, ``clk_pkt`` at 10 ns, ``clk_tap`` at
+50 ns, the shift at 40 ns, the uncertainties and the port budgets in ns.
+Its RTL is release 1.1's with two modules replaced (``grade_175/rtl``), so
+that the SRAMs are idle in scan test. Its levels are ``acq_group_175`` and
+``acq_engine_175``, laid out again on the 150 MHz floorplan, grid and pins
+with their own constraints (``constraints/acq_group_175.sdc``,
+``constraints/acq_engine_175.sdc``) and flow settings
+(``flow/acq_group_175``, ``flow/acq_engine_175``).
+
+Paths within 0.952 ns at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 5.714 ns every endpoint loses 0.952 ns of setup slack against 6.666 ns.
+The endpoints of release 1.1's sign-off (``group_release_3``,
+``engine_eco_release_1``) with less than that were counted before any change,
+in ``func`` at the slow corner, by path group and by the unit of the endpoint
+and of the start point. ``mbist`` gives the same counts.
+
+.. list-table:: Endpoints under 0.952 ns of setup slack at 6.666 ns
+   :header-rows: 1
+   :widths: 12 12 34 8 10 24
+
+   * - Level
+     - Group
+     - Endpoint, from
+     - Count
+     - Worst (ns)
+     - Needs
+   * - partition
+     - setup
+     - lanes' Horner and correlator registers, from the lane's own registers
+     - 106
+     - 0.661
+     - 0.29 ns of logic, without a cycle more
+   * - partition
+     - setup
+     - SRAM read registers, from the SRAM
+     - 96
+     - 0.864
+     - the SRAM clocked 0.1 ns earlier at least, against its read flops
+   * - partition
+     - setup
+     - SRAM BIST inputs, from the March engine
+     - 10
+     - 0.704
+     - 0.25 ns, and as much again as the SRAM clock moves earlier
+   * - partition
+     - setup
+     - result stream, within ``u_results``
+     - 5
+     - 0.656
+     - 0.30 ns on the control fan-out from ``stream_active``
+   * - partition
+     - output setup
+     - ``res_q``, from ``u_results``
+     - 2
+     - 0.902
+     - a new split of the port budget
+   * - partition
+     - setup
+     - coefficient window, from the control
+     - 1
+     - 0.885
+     - 0.07 ns
+   * - partition
+     - recovery
+     - coefficient window and results, from ``rst_core_n``
+     - 8
+     - 0.907
+     - 0.05 ns, from the reset's fan-out
+   * - top
+     - setup
+     - phase advance, from the rate fit
+     - 31
+     - 0.324
+     - 0.63 ns, most of it the fit's clock 1.2 ns late behind its gate
+   * - top
+     - setup
+     - CORDIC, within itself
+     - 72
+     - 0.464
+     - 0.49 ns
+   * - top
+     - setup
+     - rate fit, within itself
+     - 18
+     - 0.497
+     - 0.46 ns
+   * - top
+     - setup
+     - score unit, within itself
+     - 69
+     - 0.569
+     - 0.38 ns
+   * - top
+     - setup
+     - load unit, from the CORDIC
+     - 27
+     - 0.627
+     - 0.33 ns, part of it the CORDIC's clock late behind its gate
+   * - top
+     - setup
+     - score table, within itself and from the rate fit
+     - 16
+     - 0.745
+     - 0.21 ns
+   * - top
+     - setup
+     - phase advance, within itself
+     - 2
+     - 0.788
+     - 0.16 ns
+
+The release layouts had been repaired only until they met 6.666 ns, so the
+logic was not known to be short of 5.714 ns. Both levels were therefore
+synthesized and laid out at 5.714 ns with release 1.1's RTL first, with the
+clock, reset and split changes below and no change to the logic. Placed
+timing at the slow corner, with scan, clock gates, OCV and uncertainty in,
+met 5.714 ns at both levels (partition +0.29 ns and top +0.25 ns after the
+tree in the flow, +0.25 and +0.19 ns at sign-off), inside the 5% that the
+RTL had to reach. The lanes' correlator path, the result stream and the
+CORDIC closed by synthesis and repair at the new clock, so no logic was
+moved across a register. The SRAM read, the fit's late clock and the reset
+recovery needed the clock and reset trees below.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The SRAM's ``A_DOUT`` settles 5.40 ns after ``A_CLK`` at the slow corner
+with the late derate, and its read flops need 0.335 ns of setup and the
+0.2 ns uncertainty, so at 5.714 ns the SRAM must be clocked at least 0.22 ns
+ahead of its read flops. The target is 0.6 ns (``SRAM_CLOCK_LEAD``): it
+covers the variation between the two clock branches and leaves the BIST and
+functional input paths, whose setup at the SRAM is at most 0.46 ns, to
+repair. The tree builder places the SRAMs' clock pins like any sink; after
+the tree each pin is moved up its own branch to the first net that arrives
+the lead before the earliest read flop.
+
+The top's CORDIC and rate fit sit behind clock gates that hang on leaves of
+the main tree and drive trees of their own, which clocked their registers
+about 1.1 ns after the rest. After the tree each gate's clock pin is moved
+up the main tree by the difference between its registers' mean arrival and
+that of the main tree's registers, before repair, which then repairs hold at
+both corners with the 0.05 ns margin of the 150 MHz top.
+
+The partition's reset fanned out to its 4,527 flip-flops through chains of
+small buffers that repair built (3.1 ns in the 150 MHz layout). The speed
+grade builds a tree of ``sg13g2_buf_8`` at the leaves and ``sg13g2_buf_16``
+above them after global placement, in groups of at most 8 split across the
+longer side of their box, and keeps it through repair. Its target is
+1.75 ns from the port's buffer to the latest flip-flop: 5.714 - 1.7 - 0.2 ns
+less the flip-flops' recovery time of 0.33 ns leaves 3.48 ns, and the target
+keeps half of it for the clock tree's skew and the wires. No register stage
+is added to the reset's release.
+
+.. list-table:: Clock and reset arrivals at the slow corner (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - 150 MHz, release 1.1
+     - 175 MHz
+   * - SRAM clock pins, four SRAMs
+     - 1.200 to 1.232
+     - 1.193 to 1.414 as the tree built them, 0.685 to 0.847 after the move
+   * - Their read flops, earliest
+     - 1.445 to 1.450
+     - 1.354 to 1.587
+   * - SRAM lead over its read flops
+     - 0.21 to 0.25
+     - 0.67 to 0.74
+   * - Top, main tree's registers, mean
+     - not recorded
+     - 1.801
+   * - CORDIC's registers, mean
+     - 2.96 launch of the worst path (``runs/worst_paths_2.rst``)
+     - 2.833 as built, 1.871 after the move
+   * - Rate fit's registers, mean
+     - 2.964 launch of the worst path
+     - 2.971 as built, 1.764 after the move
+   * - Partition reset tree, insertion
+     - 3.1 through repair's chains
+     - 1.690, 648 buffers in 4 levels, target 1.75
+
+The figures of the 175 MHz column come from the flow's logs of the layouts
+that sign-off judged (``4_1_cts.log`` and ``3_3_place_gp.log``); they move by
+a few ps from one layout to the next.
+
+Budgets across the partition's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level keeps the share of the period that it had at 150 MHz, so the
+split is derived from the period once for each level and written in both
+levels' constraints.
+
+.. list-table:: Split of top-to-partition paths (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - 6.666 ns
+     - 5.714 ns
+   * - Top's side of a data port (partition's outside delay)
+     - 4.0
+     - 3.4
+   * - Partition's side, after 0.2 ns of uncertainty
+     - 2.466
+     - 2.114
+   * - Reset and scan enable to the partition's pin
+     - 2.0
+     - 1.7
+   * - Top's scan pins to a partition's pins, layout mode
+     - 2.0
+     - 1.7
+   * - Top's scan enable, layout mode
+     - 1.0
+     - 0.85
+
+In the top's layout mode ``test_mode`` and ``test_mbist`` are timed from the
+clock's source edge, not from the registers' mean arrival: no register
+launches them, and at 5.714 ns the mean arrival left the net from
+``test_mode`` to the ``clk_pkt`` scan output 2.0 ns, which repair could not
+meet across the die. The sign-off modes hold both pins constant.
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+The outline, the SRAM places, the grid and the pins are those of the 150 MHz
+part. The flow re-measured the partition at 64% of its core after placement,
+against 66% at the outline's derivation. The top's column adds one
+``sg13g2_buf_1`` on a sample pin whose hold fell under the margin, on the
+west margin's rows in place of decap.
+
+SRAMs in scan test
+~~~~~~~~~~~~~~~~~~
+
+In the speed grade, ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` of every SRAM
+are gated by ``test_mode`` at the SRAM's pins, after the port registers, so
+that neither port is accessed and ``A_BIST_EN`` stays low in scan shift and
+capture. The interface specification gives the rule and its limits.

@@ -40,3 +40,16 @@ acq_group,setup_slack_ns,0.65573
 acq_group,synth_cells,29859
 acq_group,timed_endpoints,37430
 acq_group,wire_length_um,1.57788e+06
+acq_group_175,bench_acq_latency_cycles,8389
+acq_group_175,cell_area_um2,606568
+acq_group_175,core_area_um2,1.18705e+06
+acq_group_175,die_area_um2,1.20908e+06
+acq_group_175,excepted_endpoints,0
+acq_group_175,exceptions,4
+acq_group_175,hold_slack_ns,0.067716
+acq_group_175,period_ns,5.714
+acq_group_175,power_mw,50.5695
+acq_group_175,setup_slack_ns,0.181486
+acq_group_175,synth_cells,30451
+acq_group_175,timed_endpoints,37086
+acq_group_175,wire_length_um,1.58493e+06
