@@ -763,7 +763,7 @@ are the same for both products. The speed grade draws more current, so it
 leaves less of the 2% to the chip's grid up to the taps, and a chip grid
 sized for the 150 MHz part must be checked again against the figures below.
 The speed grade's figures come from its sign-off run
-(|SUPPLY_175_RUN|), with the workload simulated at 5.714 ns, and rest on
+(``engine_175_signoff_1`` and ``group_175_signoff_1``), with the workload simulated at 5.714 ns, and rest on
 the same estimates as release 1.1's (section Estimates).
 
 .. list-table:: Supply current per rail at 1.2 V
@@ -775,17 +775,17 @@ the same estimates as release 1.1's (section Estimates).
      - 175 MHz
    * - Workload's power
      - 220.74 mW
-     - |SUPPLY_175_POWER_MW| mW
+     - 258.38 mW
    * - Current per rail at the workload's draw
      - 184.0 mA
-     - |SUPPLY_175_CURRENT_MA| mA
+     - 215.3 mA
    * - Current per rail at 1.25 times the draw
      - 229.9 mA
-     - |SUPPLY_175_CURRENT_125_MA| mA
+     - 269.1 mA
    * - Highest current density, VDD and VSS, against the specification's
        70%
      - 29.2% and 22.3%
-     - |SUPPLY_175_DENSITY_VDD| and |SUPPLY_175_DENSITY_VSS|
+     - 42.4% and 26.2%
 
 .. list-table:: Static drop, at the typical corner
    :header-rows: 1
@@ -799,28 +799,28 @@ the same estimates as release 1.1's (section Estimates).
    * - Top, at the draw
      - 11.39 mV, 0.949%
      - 10.97 mV, 0.914%
-     - |SUPPLY_175_TOP_DROP_VDD|
-     - |SUPPLY_175_TOP_DROP_VSS|
+     - 13.80 mV, 1.150%
+     - 12.40 mV, 1.033%
    * - Partition, at its own draw
      - 1.13 mV, 0.094%
      - 1.12 mV, 0.093%
-     - |SUPPLY_175_PARTITION_DROP_VDD|
-     - |SUPPLY_175_PARTITION_DROP_VSS|
+     - 1.27 mV, 0.106%
+     - 1.08 mV, 0.090%
    * - Block, at the draw
      - 12.52 mV, 1.04%
      - 12.08 mV, 1.01%
-     - |SUPPLY_175_BLOCK_DROP_VDD|
-     - |SUPPLY_175_BLOCK_DROP_VSS|
+     - 15.07 mV, 1.26%
+     - 13.48 mV, 1.12%
    * - Block, at 1.25 times the draw
      - 15.65 mV, 1.30%
      - 15.10 mV, 1.26%
-     - |SUPPLY_175_BLOCK_DROP_125_VDD|
-     - |SUPPLY_175_BLOCK_DROP_125_VSS|
+     - 18.84 mV, 1.57%
+     - 16.85 mV, 1.40%
    * - Left to the chip's grid up to the taps, at 1.25 times the draw
      - 8.35 mV, 0.70%
      - 8.90 mV, 0.74%
-     - |SUPPLY_175_LEFT_VDD|
-     - |SUPPLY_175_LEFT_VSS|
+     - 5.16 mV, 0.43%
+     - 7.15 mV, 0.60%
 
 Hand-off
 ~~~~~~~~

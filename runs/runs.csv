@@ -32,3 +32,5 @@ group_release_2,2026-12-23,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,7
 engine_release_2,2026-12-23,acq_engine,signoff,0.324,0.00,0.066,0,0,42240,880910,72cd2a5
 group_release_3,2026-12-23,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,8f6b9a4
 engine_eco_release_1,2026-12-23,acq_engine,signoff,0.324,0.00,0.066,0,0,42175,880909,8f6b9a4
+group_175_signoff_1,2026-12-23,acq_group_175,signoff,0.181,0.00,0.068,0,0,35837,606568,2ef62d9
+engine_175_signoff_1,2026-12-23,acq_engine_175,signoff,0.434,0.00,0.041,0,0,50827,887038,2ef62d9

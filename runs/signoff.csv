@@ -13,6 +13,20 @@ acq_engine,setup_slack_ns,0.32385
 acq_engine,synth_cells,42240
 acq_engine,timed_endpoints,62490
 acq_engine,wire_length_um,2.43991e+06
+acq_engine_175,bench_acq_latency_cycles,8389
+acq_engine_175,cell_area_um2,887038
+acq_engine_175,core_area_um2,6.47446e+06
+acq_engine_175,die_area_um2,6.57565e+06
+acq_engine_175,excepted_endpoints,748
+acq_engine_175,exceptions,13
+acq_engine_175,hold_slack_ns,0.040931
+acq_engine_175,max_delays_ns,105.714
+acq_engine_175,period_ns,5.714
+acq_engine_175,power_mw,258.379
+acq_engine_175,setup_slack_ns,0.433753
+acq_engine_175,synth_cells,43950
+acq_engine_175,timed_endpoints,62487
+acq_engine_175,wire_length_um,2.54492e+06
 acq_engine_eco,bench_acq_latency_cycles,8389
 acq_engine_eco,cell_area_um2,880909
 acq_engine_eco,core_area_um2,6.47446e+06
