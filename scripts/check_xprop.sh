@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Four-state simulation of the RTL from an unknown start: no control output may be unknown after reset.
-# SIM is the simulator's command line (from tools/tools.mk); RTL_DIR may point at another copy of rtl/.
+# SIM is the simulator's command line (from tools/tools.mk); RTL_DIR may point at another copy of rtl/, and
+# DESIGN at another design description.
 set -u
 cd "$(dirname "$0")/.."
 
 rtl_dir="${RTL_DIR:-rtl}"
+design="${DESIGN:-design.json}"
 out="${OUT:-build/verif/xprop}"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
@@ -17,7 +19,7 @@ mkdir -p "$out"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  python3 -c "import json; [print(f) for f in json.load(open('design.json'))['files']]" | sed "s#^rtl/#$rtl_dir/#"
+  python3 -c "import json, sys; [print(f) for f in json.load(open(sys.argv[1]))['files']]" "$design" | sed "s#^rtl/#$rtl_dir/#"
   echo "tb/xprop_tb.sv"
 } > "$out/files.f"
 
