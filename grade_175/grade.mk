@@ -148,3 +148,4 @@ check-scan-g175-engine: $(VERIF)/netlist/acq_engine_175_$(SCAN_STAGE).v $(VERIF)
 	  --held-low trk_load --held-low pkt_rx_ready --held-low pkt_tx_valid
 
 include grade_175/handoff.mk
+include grade_175/checks.mk
