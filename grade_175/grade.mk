@@ -149,3 +149,6 @@ check-scan-g175-engine: $(VERIF)/netlist/acq_engine_175_$(SCAN_STAGE).v $(VERIF)
 
 include grade_175/handoff.mk
 include grade_175/checks.mk
+
+# CI runs the speed grade's flow at both levels through routing to GDS, and its checks
+CI_STEPS += g175-group-final g175-engine-final $(G175_CI_STEPS)
