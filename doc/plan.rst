@@ -566,9 +566,10 @@ logic was not known to be short of 5.714 ns. Both levels were therefore
 synthesized and laid out at 5.714 ns with release 1.1's RTL first, with the
 clock, reset and split changes below and no change to the logic. Placed
 timing at the slow corner, with scan, clock gates, OCV and uncertainty in,
-met 5.714 ns at both levels (partition +0.29 ns and top +0.25 ns after the
-tree in the flow, +0.25 and +0.19 ns at sign-off), inside the 5% that the
-RTL had to reach. The lanes' correlator path, the result stream and the
+met 5.714 ns at both levels in that first trial (partition +0.29 ns and top
++0.25 ns after the tree in the flow, +0.25 and +0.19 ns in sign-off's timing
+checks; ``runs/grade_175_layout_1.rst``), inside the 5% that the RTL had to
+reach. The lanes' correlator path, the result stream and the
 CORDIC closed by synthesis and repair at the new clock, so no logic was
 moved across a register. The SRAM read, the fit's late clock and the reset
 recovery needed the clock and reset trees below.
@@ -632,9 +633,10 @@ is added to the reset's release.
      - 3.1 through repair's chains
      - 1.690, 648 buffers in 4 levels, target 1.75
 
-The figures of the 175 MHz column come from the flow's logs of the layouts
-that sign-off judged (``4_1_cts.log`` and ``3_3_place_gp.log``); they move by
-a few ps from one layout to the next.
+The figures of the 175 MHz column come from the flow's logs
+(``4_1_cts.log`` and ``3_3_place_gp.log``) of the layouts that
+``group_175_signoff_1`` and ``engine_175_signoff_1`` judged; they move by a
+few ps from one layout to the next.
 
 Budgets across the partition's edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,10 +678,13 @@ Outline and area
 ~~~~~~~~~~~~~~~~
 
 The outline, the SRAM places, the grid and the pins are those of the 150 MHz
-part. The flow re-measured the partition at 64% of its core after placement,
-against 66% at the outline's derivation. The top's column adds one
-``sg13g2_buf_1`` on a sample pin whose hold fell under the margin, on the
-west margin's rows in place of decap.
+part. Sign-off measures the partition's cells and SRAMs at 67.8% of its core
+(``group_175_signoff_1``), against 66.2% in release 1.1 (``group_release_3``)
+and 66% at the outline's derivation; the reset tree's 648 buffers and the
+repair at the shorter period take the difference. The top's column is at
+88.4% of its rows against 88.3%. It adds one ``sg13g2_buf_1`` on a sample pin
+whose hold fell under the margin, on the west margin's rows in place of
+decap.
 
 SRAMs in scan test
 ~~~~~~~~~~~~~~~~~~
