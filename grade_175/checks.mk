@@ -17,7 +17,7 @@ G175_CI_STEPS ?= function-group-175 function-engine-175 group-check-175 check-fl
   check-scan-group-175 check-scan-engine-175 check-bist-175
 G175_SIGNOFF_STEPS ?= equiv-group-175 equiv-engine-175 signoff-run-group-175 signoff-run-engine-175 check-xprop-175 \
   check-scan-group-175 check-scan-engine-175 check-bist-175 check-targets-group-175 check-targets-engine-175 \
-  check-flat-timing-175 check-antenna-group-175 check-antenna-engine-175 handoff-175 handoff-check-175
+  check-flat-timing-175 check-drop-175 check-antenna-group-175 check-antenna-engine-175 handoff-175 handoff-check-175
 
 .PHONY: function-group-175 function-engine-175 early-group-175 early-engine-175 group-check-175 engine-check-175 \
   check-flow-group-175 check-flow-engine-175 equiv-group-175 equiv-engine-175 check-scan-group-175 \
@@ -149,3 +149,10 @@ check-antenna-group-175:
 check-antenna-engine-175:
 	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(G175_ENGINE_FINAL)/acq_engine.gds acq_engine \
 	  $(BUILD)/antenna/acq_engine_175 $(ANTENNA_THREADS)
+
+# the block's static drop at 1.25 times the draw: the top's and the partition's drops of their sign-off runs
+# added and scaled, against the specification's 2%
+.PHONY: check-drop-175
+check-drop-175:
+	python3 scripts/check_drop.py --top $(G175_ENGINE_SIGNOFF)/report.json --partition $(G175_GROUP_SIGNOFF)/report.json \
+	  --scale 1.25 --limit-pct 2.0
