@@ -88,3 +88,42 @@ change.
    * - Sample hold cells, SRAM gating, ``test_mode`` from the source edge (sign-off runs)
      - 0.181, 0.068
      - see ``engine_175_signoff_1``
+
+Sign-off runs
+-------------
+
+``group_175_signoff_1`` and ``engine_175_signoff_1`` judged the layouts made at ``2ef62d9`` with every check
+(``--record``, not the release bars):
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group_175: 31 passed; not applicable: rebuilt, levels, record
+   FAIL  mutants      1 of 2 items passed, 1011 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL acq_engine_175 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, record
+
+A first full run of the top (``engine_175_signoff_0``) failed ``lvs`` as well, since the partition had no
+passing run at ``build/signoff/acq_group_175`` for the top's level check to read, and ``faults``, since the
+fault patch still named release 1.1's wrapper lines; the patch was made again on the speed grade's wrapper.
+
+The top's survivors are 4, 6, 9, 17 and 24. Each was run again with sign-off's compiled bench on every bench
+run with seeds 1 to 4, and none was caught, so other seeds of the locked bench do not answer them.
+
+.. list-table:: Sign-off figures (ns, mW, %)
+   :header-rows: 1
+
+   * - Figure
+     - ``group_175_signoff_1``
+     - ``engine_175_signoff_1``
+   * - Setup, hold
+     - 0.181, 0.068
+     - 0.434, 0.041
+   * - Power
+     - 50.57
+     - 258.38
+   * - Static drop VDD, VSS
+     - 0.106, 0.090
+     - 1.150, 1.033
+   * - Utilization
+     - 67.8
+     - 88.4
