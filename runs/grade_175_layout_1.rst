@@ -102,9 +102,11 @@ Sign-off runs
          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
    SIGNOFF FAIL acq_engine_175 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, record
 
-A first full run of the top (``engine_175_signoff_0``) failed ``lvs`` as well, since the partition had no
-passing run at ``build/signoff/acq_group_175`` for the top's level check to read, and ``faults``, since the
-fault patch still named release 1.1's wrapper lines; the patch was made again on the speed grade's wrapper.
+A first full run of the top (``engine_175_signoff_0``, outside ``build/signoff``) failed ``lvs``, since the
+partition had no passing run at ``build/signoff/acq_group_175`` for the top's level check to read; its log
+ends after ``gatesim`` with no verdict, so its other checks are not known. Its fault patch still named release
+1.1's wrapper lines, which would have failed ``faults``; the patch was made again on the speed grade's
+wrapper before the recorded runs.
 
 The top's survivors are 4, 6, 9, 17 and 24. Each was run again with sign-off's compiled bench on every bench
 run with seeds 1 to 4, and none was caught, so other seeds of the locked bench do not answer them.
