@@ -1,0 +1,117 @@
+Mutants of the speed grade's top
+================================
+
+The speed grade's top draws 30 mutants over all modules and 20 in control logic. Its two new modules
+(``sram_track`` and ``track_memory``, the SRAM gating of test mode) moved the draw against release 1.1's,
+and five of the 30 survive every run of the locked bench: 25 caught, 83.3% against the bar of 85%. The
+control draw passes with 18 of 20.
+
+Runs
+----
+
+``mutants_175_0`` (``signoff run signoff/acq_engine_175.toml --only mutants``, out
+``/var/cache/g175/mut_engine``) ran on ``cc5105c`` with the locked bench alone. ``mutants_175_1`` (``--only
+design,bench,coverage,mutants``, out ``/var/cache/g175/mut_extra``) ran on the working tree on top of
+``3cfe402`` with the extra bench of ``70eaabb`` added to the configuration; the RTL and the locked bench are
+those of ``3cfe402``. Both are outside ``build/`` and are not kept.
+
+.. code-block:: text
+
+   mutants_175_0:  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   mutants_175_1:  all: 83.3% by the design's own bench alone, which is what binds at a release
+                   fail pending/*: nothing fails under the pending row acq_engine_175:mutants: remove the row
+
+In ``mutants_175_1`` the bench and coverage pass (16 of 16 bench items, lines 98.9% and branches 98.8% by
+the locked bench alone), and the draw reads 26 of 30 with the extra bench; the one failure is the pending
+row, which listed the miss and was dropped in ``70eaabb``.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 4
+     - ``group_results.sv`` line 81, group 1: ``stream_active`` set instead of cleared on ``stream_abort``
+     - Not observable. ``stream_abort`` comes only with a BIST grant, which never falls in a tail, and the
+       score unit stops taking words two cycles before the partitions see the abort. The extra stream of
+       group 1 repeats a word already held or ends a pass stream that nothing takes. The top reads group 1's
+       words only under group 0's valid and best flags, and the next pass end restarts group 1 in step.
+   * - 6
+     - ``phase_advance.sv`` line 81: bit 6 of ``advance`` inverted on the idle path (the mux that ``busy``
+       selects, in the netlist of the mutant run)
+     - Not observable. ``advance`` toggles only while the unit is idle. The load unit reads it at the first
+       edge after ``done``, when it still holds the right value, and the next start clears it before the
+       division. A monitor counted no idle edge before any load in ``workload``, ``edges`` and
+       ``tail_resync``.
+   * - 9
+     - ``lane_horner.sv`` line 43: ``copy_i_bit`` of one lane's track never reset
+     - Not observable. ``copy_i_bit`` is loaded at the same edge as ``copy_strobe``, which keeps its reset,
+       so a stale bit always travels with the strobe low, and the correlators add only under the strobe.
+   * - 17
+     - ``score_unit.sv`` line 174: bit 0 of the score total inverted
+     - Equivalent. I and Q of one correlator add the same interpolated values with either sign, so I and Q
+       are equal modulo 2 and I^2 + Q^2 is even. Every total has bit 0 low, the mutant adds exactly one to
+       every score, and the best, the fit's numerator and its denominator are unchanged at any amplitude. A
+       monitor saw bit 0 set at 0 of 141,662 edges.
+   * - 24
+     - ``acq_group.sv`` line 65: ``pattern_write_q`` of group 1 never reset
+     - Observable only in test mode. In ``func`` the reset synchronizer holds the partition reset for two
+       edges or more, and the register takes the cleared ``working_pattern_write`` in them. With
+       ``test_mode`` high the reset pin acts directly, so a core reset pulse between two edges during the
+       64-cycle pattern copy leaves the register high, and the next edge writes byte 0 into group 1's freshly
+       reset pattern.
+
+The verdicts of 4, 6, 9 and 17 are reasoning on the RTL, backed by the monitors named and by the extra bench
+passing on hand-made copies of each mutant; no formal proof was run. The check itself neither proved nor
+set aside any of them.
+
+The extra bench
+---------------
+
+``tests/bench/acq_engine_extra_tb.sv`` and ``tests/bench/acq_extra_pkg.sv`` are a second bench top that
+extends the locked bench's class with one run, ``test=reset_pulse_copy``. It raises ``test_mode``, accepts a
+committed ``fe_sync``, pulses ``rst_core_n`` low for 1.5 ns between two edges 36 cycles into the copy, lowers
+``test_mode`` with the resets high, writes one rate without a COMMIT and runs an acquisition, checked against
+the bench's model and the truth, with ``LAST_PHASE`` and ``LAST_RATE`` read back. The run takes 0.3 s.
+
+.. list-table:: ``tests/bench/run_mutant.sh`` (hand-made copies of each mutant in a scratch folder)
+   :header-rows: 1
+
+   * - RTL
+     - Extra bench
+     - Locked bench, 11 runs
+   * - the speed grade's
+     - PASS
+     - PASS
+   * - mutants 4, 6, 9 and 17
+     - PASS
+     - PASS
+   * - mutant 24
+     - FAIL (``trk_phase`` of tracks 4 to 7 off the model, ``88e5`` against ``88dd``)
+     - PASS
+
+The extra run passes unmutated and fails on 24 with seeds 1 to 8 at 5.714 and 6.666 ns. Built on the mutant
+run's own netlist (``mutated.v``), it passes with no mutant and with 4, 6, 9 and 17, and fails with 24, with
+registers started at 0 and at 1. ``make check-extra-bench-175`` repeats the pass on the RTL and the failure
+on mutant 24, and runs in CI.
+
+What stays open
+---------------
+
+An extra bench counts for the mutant check but not at a release, where the locked bench alone binds, and
+the locked bench has no run that reaches mutant 24. By the release bars the speed grade's top therefore
+stays at 25 of 30 (83.3%), and release 2.0 cannot be signed off while the bench is locked. Other seeds of
+the locked bench do not help: seeds 1 to 4 on every run and seeds 5 to 24 on eight runs (``workload``,
+``resets``, ``config``, ``sync``, ``edges``, ``registers``, ``tail_resync``, ``uncommitted``) caught none of
+the five, and the only failures of that sweep were ``test=config`` with seeds 10, 19, 22 and 24, which fail
+the same way with no mutant (the working grid's gap, README, Known weaknesses).
+
+The extra run relies on the copy's timing: the pulse is placed 36 cycles after the acquisition starts. If
+the copy moves, the run can pass the mutant without failing. It lowers ``test_mode`` with the resets high,
+which the interface specification allows, since no shift has run (its rule on ``rst_core_n`` applies after
+scan shift).
