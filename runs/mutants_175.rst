@@ -1,10 +1,17 @@
 Mutants of the speed grade's top
 ================================
 
-The speed grade's top draws 30 mutants over all modules and 20 in control logic. Its two new modules
-(``sram_track`` and ``track_memory``, the SRAM gating of test mode) moved the draw against release 1.1's,
-and five of the 30 survive every run of the locked bench: 25 caught, 83.3% against the bar of 85%. The
-control draw passes with 18 of 20.
+The speed grade's top draws 30 mutants over all modules and 20 in control logic. Five of the 30 survive every
+run of the locked bench: 25 caught, 83.3% against the bar of 85%. The control draw passes with 18 of 20.
+
+Against release 1.1's draw in the same release run (``release_2_0``, both levels' ``mutants/mutants.csv``),
+compared by place and change: the speed grade's two new modules (``sram_track`` and ``track_memory``) add
+mutant 2 (``~test_mode`` stuck at 0 at an SRAM's BIST enable, caught) and shift the numbers by one. Survivors
+4, 9, 17 and 24 are release 1.1's survivors 3, 8, 17 and 24. Survivor 6 is release 1.1's mutant 5, which
+the check proved equivalent there and replaced, and left undecided here; the check runs each proof under a
+CPU limit, and the speed grade's top is a slightly larger problem. That one verdict is the difference
+between release 1.1's 26 of 30 and the speed grade's 25. Mutant 10 hangs here where release 1.1's 9 is
+caught; both count as caught.
 
 Runs
 ----
@@ -105,7 +112,10 @@ What stays open
 
 An extra bench counts for the mutant check but not at a release, where the locked bench alone binds, and
 the locked bench has no run that reaches mutant 24. By the release bars the speed grade's top therefore
-stays at 25 of 30 (83.3%), and release 2.0 cannot be signed off while the bench is locked. Other seeds of
+stays at 25 of 30 (83.3%), and release 2.0 cannot be signed off while the bench is locked, unless the check
+decides mutant 6 as it did on release 1.1's top and its replacement is caught. ``tb/pending`` holds no row
+for the miss, because outside a release the check passes with the extra bench, and a row with nothing failing
+under it fails that run. Other seeds of
 the locked bench do not help: seeds 1 to 4 on every run and seeds 5 to 24 on eight runs (``workload``,
 ``resets``, ``config``, ``sync``, ``edges``, ``registers``, ``tail_resync``, ``uncommitted``) caught none of
 the five, and the only failures of that sweep were ``test=config`` with seeds 10, 19, 22 and 24, which fail

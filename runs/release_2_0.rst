@@ -1,0 +1,195 @@
+Release 2.0 run: the 175 MHz speed grade, not signed off
+========================================================
+
+Run ``release_2_0`` is ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=6`` at commit ``e0015f0``,
+started at 21:33 on 2026-12-23 on an empty build folder in a clean work tree. It built both products from
+synthesis to GDS, release 1.1 first, judged all four levels by the sign-off command's release bars, ran the
+project's checks on every final layout and built and checked both sets of hand-off views. Release 1.1 passes
+as it did in ``release_1_1``. The speed grade's partition passes, and its top fails one check, the mutant
+bar, which the locked bench cannot reach. Release 2.0 is therefore not declared.
+
+Run ``engine_175_release_2`` judged the speed grade's top again by the release bars at ``efbf61d``, on the
+layouts of ``release_2_0`` (no layout input differs between the two commits), with the extra bench of
+``runs/mutants_175.rst`` in its configuration and ``tb/pending`` empty. The verdict is the same, since an
+extra bench does not count at a release.
+
+Steps
+-----
+
+The layouts run one after the other, then release 1.1's checks (lane a) and the speed grade's (lane b) side by
+side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Step
+     - Result
+     - Time
+   * - ``group-final``, ``engine-final``, ``engine-eco``
+     - release 1.0's layouts of both levels from synthesis, shown to be release 1.0's by their checksums, and
+       release 1.1's ECO on the top
+     - 88 s, 151 s, 78 s
+   * - ``g175-group-final``, ``g175-engine-final``
+     - the speed grade's layouts of both levels from synthesis to GDS
+     - 88 s, 167 s
+   * - ``eco-synth``, ``check-eco-masks``, ``equiv-engine``
+     - release 1.1's top: only Metal2, Via1, Via2 and Metal3 differ from release 1.0's GDS, and the final
+       netlist is EQUIVALENT to the patched RTL
+     - 6 s, 231 s, 68 s
+   * - ``signoff-run-group``
+     - SIGNOFF PASS acq_group: 31 passed; not applicable: frozen, rebuilt, levels
+     - 782 s
+   * - ``signoff-run-engine``
+     - SIGNOFF PASS acq_engine_eco: 33 passed; not applicable: rebuilt
+     - 2,481 s
+   * - release 1.1's own checks
+     - ``check-xprop``, scan (6 and 36 chains), BIST on the final netlists, targets (13 and 17), flat timing,
+       strict antennas, ``handoff`` and ``handoff-check``: every one passes
+     - see below
+   * - ``equiv-group-175``, ``equiv-engine-175``
+     - both final netlists EQUIVALENT to the speed grade's RTL (exit 0)
+     - 7 s, 11 s
+   * - ``signoff-run-group-175``
+     - SIGNOFF PASS acq_group_175: 32 passed, ``frozen`` among them; not applicable: rebuilt, levels
+     - 839 s
+   * - ``signoff-run-engine-175``
+     - SIGNOFF FAIL acq_engine_175: 32 passed, ``frozen`` among them; failed: mutants; not applicable: rebuilt
+     - 2,632 s
+   * - ``check-xprop-175``
+     - no control output unknown after reset
+     - 1 s
+   * - ``check-scan-group-175``, ``check-scan-engine-175``
+     - 3,840 shift cycles and 63 capture edges of random data through 6 and 36 chains, 11 and 56 passed, 0
+       SRAM model errors
+     - 106 s, 286 s
+   * - ``check-bist-175``
+     - ``test=bist`` at 5.714 ns on both final netlists, all sixteen SRAMs
+     - 278 s
+   * - ``check-targets-group-175``, ``check-targets-engine-175``
+     - 13 and 17 passed
+     - 24 s, 202 s
+   * - ``check-flat-timing-175``
+     - 24 passed
+     - 14 s
+   * - ``check-drop-175``
+     - (1.150% + 0.106%) x 1.25 = 1.569% on VDD and (1.033% + 0.090%) x 1.25 = 1.404% on VSS, of 2%
+     - 1 s
+   * - ``check-antenna-group-175``, ``check-antenna-engine-175``
+     - 0 violations at each level
+     - 498 s, 1,561 s
+   * - ``handoff-175``, ``handoff-check-175``
+     - 27 files in ``build/handoff_175/MANIFEST``, commit ``e0015f0`` with a clean tree, product "175 MHz
+       speed grade"; the check passes (LEF, manifest, GDS, every Liberty arc against flat timing, port slacks)
+     - 113 s, 324 s
+
+The whole run took 7,469 s (124 minutes): 572 s of layouts, then 6,886 s in lane a and 6,897 s in lane b. In lane
+a all 16 steps passed, release 1.1's own checks taking 34 s and 192 s (scan), 307 s (BIST), 22 s and 192 s
+(targets), 35 s (flat timing), 543 s and 1,539 s (antennas), 125 s and 328 s (hand-off). In lane b 15 of 16
+passed. The two tops' sign-off runs ran side by side at 6 jobs each; the machine kept at least 17 GB free.
+
+The top's failure
+-----------------
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1513 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL acq_engine_175 (not signed off): 32 passed; failed: mutants; not applicable: rebuilt
+
+The survivors are 4, 6, 9, 17 and 24 of the draw; the control draw passes with 18 of 20 (survivors 98 and
+108). ``runs/mutants_175.rst`` gives each survivor's verdict: 4, 6 and 9 change no output, 17 is equivalent
+(every score total is even), and 24 shows only after a core reset pulse between two edges in test mode, which
+the extra bench's run ``test=reset_pulse_copy`` catches. With that bench the check reads 26 of 30 outside a
+release; at a release the locked bench alone binds, and it has no such run. ``engine_175_release_2``:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1486 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL acq_engine_175 (not signed off): 32 passed; failed: mutants; not applicable: rebuilt
+
+It ran at 6 jobs in 2,303 s, beside the last hour of ``release_2_0``, on that run's build with an output
+folder of its own, so the hand-off check of ``release_2_0`` read its own sign-off folder.
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acq_group_175``
+     - ``acq_engine_175``
+     - ``acq_engine``, release 1.1
+   * - Verdict, by the release bars
+     - SIGNOFF PASS, 32 passed
+     - SIGNOFF FAIL, 32 passed, mutants failed
+     - SIGNOFF PASS, 33 passed
+   * - Period
+     - 5.714 ns
+     - 5.714 ns
+     - 6.666 ns
+   * - Setup slack, slow corner
+     - 0.181 ns
+     - 0.434 ns
+     - 0.324 ns
+   * - Hold slack, fast corner
+     - 0.068 ns
+     - 0.041 ns
+     - 0.066 ns
+   * - Static drop, VDD (limit)
+     - 0.106%, 1.27 mV (0.3%)
+     - 1.150%, 13.80 mV (1.3%)
+     - 0.949%, 11.39 mV
+   * - Workload power
+     - 50.57 mW
+     - 258.38 mW
+     - 220.74 mW
+   * - Cells at synthesis
+     - 30,451
+     - 43,950
+     - 42,175
+   * - Utilization
+     - 67.8% (release 1.1: 66.2%)
+     - 88.4% (release 1.1: 88.3%)
+     - 88.3%
+   * - Wire length
+     - 1.585e6 um
+     - 2.545e6 um
+     - 2.445e6 um
+   * - Frozen against release 1.1's final DEF
+     - ports, pins, pin order, outline unchanged
+     - ports, pins, pin order, outline unchanged
+     - release 1.0's layout, as in ``release_1_1``
+   * - Mutants, all and control (bars 85% and 70%)
+     - passed
+     - 25 of 30 (miss) and 18 of 20
+     - 26 of 30 and 18 of 20
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+
+The figures of both speed-grade levels equal those of ``group_175_signoff_1`` and ``engine_175_signoff_1``
+(``runs/grade_175_layout_1.rst``): the flow is deterministic at its pinned thread counts, and no layout input
+changed since ``2ef62d9``. The kit's extra DRC rules were not run at any level: sign-off leaves them out of a
+release of over 10,000 cells, and says so.
+
+Exit criteria of the speed grade
+--------------------------------
+
+* ``acq_group_175`` SIGNOFF PASS by the release bars, with its ``[frozen]`` check: met.
+* ``acq_engine_175`` SIGNOFF PASS by the release bars: not met, by its mutant bar alone (25 of 30, bar 26).
+  Every other check passes, ``frozen`` among them.
+* The project's own checks on the speed grade's final layouts: scan through every chain with the three ports
+  held low, memory BIST on the final netlists, the four-state reset check (its locked bench runs at 6.666 ns,
+  which it sets itself), flat timing at 5.714 ns, targets, strict antenna deck, and the drop at 1.25 times
+  the draw: all pass.
+* Hand-off views built and checked in their own folder and ``MANIFEST``: met.
+* Release 1.1 rebuilt and passing at the same commit: met.
+* ``tb/pending`` empty: at ``efbf61d``; at ``e0015f0`` it held the top's mutant row.
+* Exit criteria 1 to 4 of the requirements: memory BIST passes on all sixteen macros in the final netlists'
+  simulation; the sustained workload measures a latency of 8,389 cycles against the bound of 8,600; spares,
+  decap share and fill density meet the checklist on the final GDS (``check-targets-engine-175``); the drop
+  holds with fill and decap in place.
