@@ -762,8 +762,9 @@ partition at the draw, and the specification's 2% at 1.25 times the draw
 are the same for both products. The speed grade draws more current, so it
 leaves less of the 2% to the chip's grid up to the taps, and a chip grid
 sized for the 150 MHz part must be checked again against the figures below.
-The speed grade's figures come from its sign-off run
-(``engine_175_signoff_1`` and ``group_175_signoff_1``), with the workload simulated at 5.714 ns, and rest on
+The speed grade's figures come from its sign-off runs
+(``engine_175_signoff_1`` and ``group_175_signoff_1``, and again, with the same figures, in the release run
+``release_2_0``), with the workload simulated at 5.714 ns, and rest on
 the same estimates as release 1.1's (section Estimates).
 
 .. list-table:: Supply current per rail at 1.2 V
