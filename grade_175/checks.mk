@@ -34,10 +34,13 @@ function-engine-175: g175-source
 
 # the extra bench passes on the speed grade's RTL and fails on its hand-made copy of mutant 24
 .PHONY: check-extra-bench-175
+EXTRA_BENCH_MUTANT ?= 24
 check-extra-bench-175: g175-source
 	SCRATCH=$(BUILD)/extra_bench tests/bench/run_mutant.sh none
-	if SCRATCH=$(BUILD)/extra_bench tests/bench/run_mutant.sh 24; then echo "FAIL the extra bench passes mutant 24"; exit 1; fi
-	@echo "PASS the extra bench passes the RTL and fails mutant 24"
+	SCRATCH=$(BUILD)/extra_bench tests/bench/run_mutant.sh $(EXTRA_BENCH_MUTANT); status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "FAIL the extra bench passes mutant $(EXTRA_BENCH_MUTANT)"; exit 1; fi; \
+	  if [ $$status -ne 1 ]; then echo "FAIL the mutant run ended with status $$status, not a bench failure"; exit 1; fi
+	@echo "PASS the extra bench passes the RTL and fails mutant $(EXTRA_BENCH_MUTANT)"
 
 # placed layouts: constraints and taps, and the floorplan and scan targets
 $(G175_CHECKS)/acq_group_175/placed.def: $(G175_GROUP_RESULTS)/3_place.odb

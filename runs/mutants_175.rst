@@ -105,7 +105,8 @@ the bench's model and the truth, with ``LAST_PHASE`` and ``LAST_RATE`` read back
 The extra run passes unmutated and fails on 24 with seeds 1 to 8 at 5.714 and 6.666 ns. Built on the mutant
 run's own netlist (``mutated.v``), it passes with no mutant and with 4, 6, 9 and 17, and fails with 24, with
 registers started at 0 and at 1. ``make check-extra-bench-175`` repeats the pass on the RTL and the failure
-on mutant 24, and runs in CI.
+on mutant 24, and runs in CI. It was seen to fail with ``EXTRA_BENCH_MUTANT=17`` (the bench passes that
+mutant) and with an edit that breaks the build (the mutant run ends with status 2, not a bench failure).
 
 What stays open
 ---------------
