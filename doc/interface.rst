@@ -478,6 +478,14 @@ The rates are copied in one cycle and the 64 pattern bytes in the 64 cycles
 that follow, and shadow writes stay held until the last byte is copied. An
 ``fe_sync`` accepted while a copy is pending restarts the copy.
 
+Counted from the ``fe_sync`` cycle as cycle 0, with a committed shadow set
+and no tail waiting, the rates are copied in cycle 3 and pattern byte i is
+read in cycle 4 + i. The top sends it to the partitions on
+``ctl_pattern_write`` in cycle 5 + i, and each partition, which registers its
+inputs, writes it into its working pattern in cycle 6 + i: the partitions'
+copy takes cycles 6 to 69. A copy that waits for a tail starts as many
+cycles later as it waits.
+
 .. list-table:: Defaults after a core reset
    :header-rows: 1
 

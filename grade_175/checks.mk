@@ -14,7 +14,7 @@ G175_ENGINE_NETLIST_FINAL := $(VERIF)/netlist/acq_engine_175_6_final.v
 # steps of CI, and of a release run after both levels' layouts
 G175_CI_STEPS ?= function-group-175 function-engine-175 group-check-175 check-flow-group-175 early-group-175 \
   equiv-group-175 engine-check-175 check-flow-engine-175 early-engine-175 equiv-engine-175 check-xprop-175 \
-  check-scan-group-175 check-scan-engine-175 check-bist-175 check-extra-bench-175
+  check-scan-group-175 check-scan-engine-175 check-bist-175 check-bench-175
 G175_SIGNOFF_STEPS ?= equiv-group-175 equiv-engine-175 signoff-run-group-175 signoff-run-engine-175 check-xprop-175 \
   check-scan-group-175 check-scan-engine-175 check-bist-175 check-targets-group-175 check-targets-engine-175 \
   check-flat-timing-175 check-drop-175 check-antenna-group-175 check-antenna-engine-175 handoff-175 handoff-check-175
@@ -32,15 +32,11 @@ function-group-175: g175-source
 function-engine-175: g175-source
 	signoff run signoff/acq_engine_175.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(G175_SIGNOFF_DIR)/function_engine_175
 
-# the extra bench passes on the speed grade's RTL and fails on its hand-made copy of mutant 24
-.PHONY: check-extra-bench-175
-EXTRA_BENCH_MUTANT ?= 24
-check-extra-bench-175: g175-source
-	SCRATCH=$(BUILD)/extra_bench tests/bench/run_mutant.sh none
-	SCRATCH=$(BUILD)/extra_bench tests/bench/run_mutant.sh $(EXTRA_BENCH_MUTANT); status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "FAIL the extra bench passes mutant $(EXTRA_BENCH_MUTANT)"; exit 1; fi; \
-	  if [ $$status -ne 1 ]; then echo "FAIL the mutant run ended with status $$status, not a bench failure"; exit 1; fi
-	@echo "PASS the extra bench passes the RTL and fails mutant $(EXTRA_BENCH_MUTANT)"
+# the speed grade's bench: release 1.1's top and runs kept, the new run placed in the pattern copy, mutant 24
+# caught, and the new run passing on release 1.1's RTL too
+.PHONY: check-bench-175
+check-bench-175: g175-source
+	SCRATCH=$(BUILD)/bench_175 tests/bench_175/check_bench_175.sh
 
 # placed layouts: constraints and taps, and the floorplan and scan targets
 $(G175_CHECKS)/acq_group_175/placed.def: $(G175_GROUP_RESULTS)/3_place.odb

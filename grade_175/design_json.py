@@ -8,6 +8,9 @@ parser.add_argument("--top", required=True, help="the copy's own design.json")
 parser.add_argument("--partition", required=True, help="the partition's design description, with paths from the project's root")
 parser.add_argument("--prefix", required=True, help="the copy's folder, from the project's root")
 parser.add_argument("--period", required=True, type=float, help="clk_core's period in ns")
+parser.add_argument("--bench-top", required=True, help="the speed grade's bench top, which replaces release 1.1's as the top")
+parser.add_argument("--bench-file", action="append", required=True, help="a file of the speed grade's bench, from the project's root, read after release 1.1's bench files")
+parser.add_argument("--bench-run", action="append", required=True, help="a run of the speed grade's bench, after release 1.1's runs")
 parser.add_argument("--out-top", required=True)
 parser.add_argument("--out-partition", required=True)
 arguments = parser.parse_args()
@@ -23,7 +26,9 @@ def moved(path):
 
 def retarget(design, bench_runs):
     design["files"] = [moved(path) for path in design["files"]]
-    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    # release 1.1's bench files, its top among them, then the speed grade's
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]] + bench_files
+    design["bench"]["top"] = arguments.bench_top
     design["bench"]["plusargs"] = bench_runs
     design["model"] = moved(design["model"])
     found = False
@@ -43,10 +48,17 @@ def flow(design, level):
     return design
 
 
+for path in arguments.bench_file:
+    if not os.path.isfile(path):
+        raise SystemExit(f"design_json: {path} is missing")
+bench_files = list(arguments.bench_file)
+
 top = json.load(open(arguments.top))
 partition = json.load(open(arguments.partition))
-# both levels run release 1.1's bench runs, test_hold among them
-runs = list(top["bench"]["plusargs"])
+# both levels run release 1.1's runs in their order, test_hold among them, then the speed grade's own
+runs = list(top["bench"]["plusargs"]) + list(arguments.bench_run)
+if len(runs) != len(set(runs)):
+    raise SystemExit("design_json: a run is named twice")
 top = flow(retarget(top, runs), "acq_engine")
 partition = flow(retarget(partition, runs), "acq_group")
 for design, path in ((top, arguments.out_top), (partition, arguments.out_partition)):

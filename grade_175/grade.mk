@@ -7,12 +7,16 @@ G175_MODULES := $(wildcard $(PROJECT_ROOT)/grade_175/rtl/*.sv)
 G175_PERIOD := 5.714
 G175_DESIGN := $(G175)/design.json
 G175_GROUP_DESIGN := $(G175)/acq_group.json
+# the speed grade's bench: release 1.1's bench with the class and top in grade_175/tb, which add one run
+G175_BENCH_TOP := acq_engine_175_tb
+G175_BENCH_FILES := grade_175/tb/acq_bench_175_pkg.sv grade_175/tb/acq_engine_175_tb.sv
+G175_BENCH_RUNS := +test=reset_pulse_copy
 
 # the copy, and the design descriptions of both levels; the bench files must be release 1.1's, byte for byte
 .PHONY: g175-source
 g175-source: $(G175_DESIGN)
 
-$(G175_DESIGN) $(G175_GROUP_DESIGN) &: $(ECO)/design.json $(G175_MODULES) designs/acq_group.json grade_175/design_json.py
+$(G175_DESIGN) $(G175_GROUP_DESIGN) &: $(ECO)/design.json $(G175_MODULES) designs/acq_group.json grade_175/design_json.py $(G175_BENCH_FILES)
 	rm -rf $(G175_SOURCE)
 	mkdir -p $(G175_SOURCE)
 	cp -r $(ECO_SOURCE)/. $(G175_SOURCE)/
@@ -21,7 +25,8 @@ $(G175_DESIGN) $(G175_GROUP_DESIGN) &: $(ECO)/design.json $(G175_MODULES) design
 	cd $(G175_SOURCE) && sha256sum --quiet -c $(G175)/bench.sha256
 	@echo "bench files equal to release 1.1's: $$(wc -l < $(G175)/bench.sha256)"
 	python3 grade_175/design_json.py --top $(G175_SOURCE)/design.json --partition designs/acq_group.json \
-	  --prefix $(patsubst $(PROJECT_ROOT)/%,%,$(G175_SOURCE)) --period $(G175_PERIOD) \
+	  --prefix $(patsubst $(PROJECT_ROOT)/%,%,$(G175_SOURCE)) --period $(G175_PERIOD) --bench-top $(G175_BENCH_TOP) \
+	  $(addprefix --bench-file ,$(G175_BENCH_FILES)) $(addprefix --bench-run ,$(G175_BENCH_RUNS)) \
 	  --out-top $(G175_DESIGN) --out-partition $(G175_GROUP_DESIGN)
 
 # synthesis of both levels from the copy

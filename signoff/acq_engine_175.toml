@@ -43,14 +43,6 @@ lib = { slow = "$partition_views/acq_group_slow.lib", fast = "$partition_views/a
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = "tb/sram_model.sv"
 
-# mutant 24 (pattern_write_q of a partition never reset) shows only after a core reset pulse with no clock
-# edge inside it, in test mode, where the reset bypass reaches the partition directly; the locked bench has
-# no such run, and an extra bench does not count at a release
-[[extra_bench]]
-top = "acq_engine_extra_tb"
-files = ["build/grade_175/src/model/acq_model_pkg.sv", "build/grade_175/src/tb/acq_stimulus_pkg.sv", "build/grade_175/src/tb/acq_record_pkg.sv", "build/grade_175/src/tb/acq_bench_if.sv", "build/grade_175/src/tb/acq_link_pkg.sv", "build/grade_175/src/tb/acq_tap_pkg.sv", "build/grade_175/src/tb/acq_bench_pkg.sv", "tests/bench/acq_extra_pkg.sv", "tests/bench/acq_engine_extra_tb.sv"]
-plusargs = ["+test=reset_pulse_copy"]
-
 [[inserted]]
 hold = { test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]

@@ -1,28 +1,56 @@
 #!/usr/bin/env bash
+# Runs of the speed grade's bench on a copy of an RTL, unchanged or with one hand-made mutant, in Verilator as
+# sign-off builds the bench. The copy and the logs go to $SCRATCH.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: SCRATCH=DIR $0 [--locked] MUTANT [PLUSARGS ...]"
+  echo "usage: SCRATCH=DIR [PERIOD=NS] $0 [--locked] [--rtl DIR] [--monitor FILE] MUTANT [PLUSARGS ...]"
+  echo "  --locked        release 1.1's top, acq_engine_tb, in place of the speed grade's; its default runs are"
+  echo "                  release 1.1's eleven"
+  echo "  --rtl DIR       the RTL to copy (default: the speed grade's copy, build/grade_175/src/rtl)"
+  echo "  --monitor FILE  a module bound into the bench top, for the project's own checks only"
   echo "  MUTANT is none, 4, 6, 9, 17, 24, or FILE:SED for an edit of rtl/FILE in the copy"
-  echo "  each PLUSARGS argument is one run; without any, every run of the bench runs"
+  echo "  each PLUSARGS argument is one run; without any, the top's default runs run"
   exit 2
 }
 
 [ -n "${SCRATCH:-}" ] || usage
-[ $# -ge 1 ] || usage
-top=acq_engine_extra_tb
-extra="tests/bench/acq_extra_pkg.sv tests/bench/acq_engine_extra_tb.sv"
-runs_default=("+test=reset_pulse_copy")
 design=build/grade_175/design.json
 [ -f "$design" ] || { echo "FAIL $design is missing, build the speed grade's source first"; exit 2; }
-if [ "$1" = "--locked" ]; then
-  top=acq_engine_tb
-  extra=""
-  mapfile -t runs_default < <(python3 -c "import json; print('\\n'.join(json.load(open('$design'))['bench']['plusargs']))")
-  shift
-fi
+top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
+mapfile -t all_runs < <(python3 -c "import json; print('\\n'.join(json.load(open('$design'))['bench']['plusargs']))")
+# the speed grade's own runs are those after release 1.1's eleven
+locked_count=11
+[ ${#all_runs[@]} -gt $locked_count ] || { echo "FAIL $design names ${#all_runs[@]} runs, release 1.1 has $locked_count"; exit 2; }
+runs_default=("${all_runs[@]:$locked_count}")
+source_rtl=build/grade_175/src/rtl
+monitor=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --locked)
+      top=acq_engine_tb
+      runs_default=("${all_runs[@]:0:$locked_count}")
+      shift
+      ;;
+    --rtl)
+      [ $# -ge 2 ] || usage
+      source_rtl=${2%/}
+      shift 2
+      ;;
+    --monitor)
+      [ $# -ge 2 ] || usage
+      monitor=$2
+      [ -f "$monitor" ] || { echo "FAIL $monitor is missing"; exit 2; }
+      shift 2
+      ;;
+    *)
+      break
+      ;;
+  esac
+done
 [ $# -ge 1 ] || usage
+[ -d "$source_rtl" ] || { echo "FAIL $source_rtl is missing"; exit 2; }
 mutant=$1
 shift
 runs=("$@")
@@ -115,14 +143,14 @@ fi
 
 # build
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))" | sed "s#$source_rtl/#$work/rtl/#g")
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))" | sed "s#build/grade_175/src/rtl/#$work/rtl/#g")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")
 obj=$work/obj_$top
 start=$(date +%s.%N)
 rm -rf "$obj"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
   --top-module "$top" -Mdir "$obj" tb/sram_model.sv "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-  $rtl $bench $extra > "$work/build_$top.log" 2>&1
+  $rtl $bench $monitor > "$work/build_$top.log" 2>&1
 [ -x "$obj/V$top" ] || { echo "FAIL build of $top, see $work/build_$top.log"; exit 2; }
 printf "built %s for %s in %.1f s\n" "$top" "$mutant" "$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { print b - a }')"
 
