@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Probe: rebuilds sign-off's gate-level simulation of the speed grade's final top from the command lines that
+# sign-off left beside its logs (run 'signoff run signoff/acq_engine_175.toml --only gatesim --out
+# build/signoff/gatesim_engine_175' first), with gatesim_reset_monitor.sv bound in, and runs test=bist from
+# the start states that sign-off uses (seeds 1 to 3 and all ones). For each it prints the bench's verdict
+# and the probe's lines. Output: build/probes/gatesim_reset_start.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+root=$PWD
+gatesim=${GATESIM:-build/signoff/gatesim_engine_175/gatesim/final}
+out=build/probes/gatesim_reset_start
+for f in build.log.cmd compile.log.cmd run.test=bist.seed1.log.cmd; do
+  [ -f "$gatesim/$f" ] || { echo "gatesim_reset_start: $gatesim/$f is missing"; exit 1; }
+done
+rm -rf "$out"
+mkdir -p "$out"
+obj=$(realpath "$gatesim")/obj
+# sign-off's build with another object folder and the monitor added
+sed -e "s#--Mdir [^ ]*#--Mdir $root/$out/obj#" -e "s#\$# $root/tests/probes/gatesim_reset_monitor.sv#" \
+  "$gatesim/build.log.cmd" > "$out/build.sh"
+sed -e "s#^cd [^ ]* #cd $root/$out #" -e "s#-C obj#-C $root/$out/obj#" "$gatesim/compile.log.cmd" >> "$out/build.sh"
+grep -q "gatesim_reset_monitor.sv" "$out/build.sh" || { echo "gatesim_reset_start: the build command was not read"; exit 1; }
+bash "$out/build.sh" > "$out/build.log" 2>&1 || { echo "gatesim_reset_start: build failed, see $out/build.log"; exit 1; }
+for start in seed1 seed2 seed3 ones; do
+  cmd=$(sed "s#$obj/bench#$root/$out/obj/bench#" "$gatesim/run.test=bist.$start.log.cmd")
+  log=$out/bist.$start.log
+  bash -c "$cmd" > "$log" 2>&1 || true
+  echo "== test=bist from start $start ($log)"
+  grep -E "^PROBE|BENCH (PASS|FAIL)" "$log" | head -n 12
+done
