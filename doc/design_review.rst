@@ -450,3 +450,50 @@ release 1.1 that the speed grade answers.
      - None: the bench is release 1.1's and stays unchanged. Listed as a
        weakness of the speed grade's verification.
      - README, Known weaknesses.
+
+The release run of release 2.0 (``release_2_0``, ``runs/release_2_0.rst``)
+and the speed grade's mutant record (``runs/mutants_175.rst``) were read
+against the speed grade's plan. Two findings follow; both are answered in
+the speed grade's own bench, which is release 1.1's bench with one run added
+(``grade_175/tb``, ``runs/bench_175.rst``).
+
+.. list-table:: Release 2.0, the release run
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5-1
+     - high
+     - ``acq_engine_175`` passes every release check but the mutant bar:
+       25 of 30 by the design's own bench, bar 26. Survivor 24
+       (``pattern_write_q`` of a partition never reset) shows only after a
+       core reset pulse between two clock edges in test mode, where the
+       reset reaches the partition directly; the locked bench has no such
+       run, and an extra bench does not count at a release.
+     - The run ``test=reset_pulse_copy`` becomes part of the speed grade's
+       own bench at both levels: a class that extends the locked class and
+       a top that is the locked top with its module name, class and
+       default run changed. Release 1.1's bench files are read unchanged,
+       and its eleven runs come first, in their order.
+     - Sign-off's ``mutants`` of ``acq_engine_175`` with that bench as the
+       design's own (26 of 30, mutant 24 caught by
+       ``test=reset_pulse_copy``); ``make check-bench-175``, which holds
+       the two tops to three changed lines and the eleven runs to the same
+       printed lines under both tops, and fails the new run on mutant 24.
+   * - R5-2
+     - medium
+     - The new run places its pulse 36 cycles after the acquisition starts,
+       in the middle of the 64-cycle pattern copy. If the pulse fell
+       outside the copy, the run would pass a lost reset there without
+       failing.
+     - The interface specification (Configuration) gives the copy's cycles
+       (the partitions write byte i in cycle 6 + i); the run prints the
+       cycle of its pulse against them and fails outside them.
+     - The run itself, seen to fail with its pulse moved to cycle 81; in
+       ``make check-bench-175`` a monitor bound into the design shows each
+       partition's copy in cycles 6 to 69 and the pulse cutting it in the
+       cycle that the run prints.

@@ -1,8 +1,11 @@
 Mutants of the speed grade's top
 ================================
 
-The speed grade's top draws 30 mutants over all modules and 20 in control logic. Five of the 30 survive every
-run of the locked bench: 25 caught, 83.3% against the bar of 85%. The control draw passes with 18 of 20.
+The speed grade's top draws 30 mutants over all modules and 20 in control logic. With the speed grade's own
+bench (release 1.1's locked bench with the run ``test=reset_pulse_copy`` added, ``runs/bench_175.rst``),
+four of the 30 survive: 26 caught, 86.7% against the bar of 85%, in run ``own_bench_engine_175`` at
+``f788206``. The control draw passes with 18 of 20. The locked bench alone caught 25 (83.3%, run
+``release_2_0`` and the runs below); the new run catches mutant 24.
 
 Against release 1.1's draw in the same release run (``release_2_0``, both levels' ``mutants/mutants.csv``),
 compared by place and change: the speed grade's two new modules (``sram_track`` and ``track_memory``) add
@@ -20,17 +23,23 @@ Runs
 ``/var/cache/g175/mut_engine``) ran on ``cc5105c`` with the locked bench alone. ``mutants_175_1`` (``--only
 design,bench,coverage,mutants``, out ``/var/cache/g175/mut_extra``) ran on the working tree on top of
 ``3cfe402`` with the extra bench of ``70eaabb`` added to the configuration; the RTL and the locked bench are
-those of ``3cfe402``. Both are outside ``build/`` and are not kept.
+those of ``3cfe402``. Both are outside ``build/`` and are not kept. ``own_bench_engine_175`` (``--only
+design,bench,coverage,mutants``, out ``build/signoff/own_bench_engine_175``) ran at ``f788206``, where the
+speed grade's own bench has the twelve runs and no extra bench is configured.
 
 .. code-block:: text
 
-   mutants_175_0:  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
-   mutants_175_1:  all: 83.3% by the design's own bench alone, which is what binds at a release
-                   fail pending/*: nothing fails under the pending row acq_engine_175:mutants: remove the row
+   mutants_175_0:        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   mutants_175_1:        all: 83.3% by the design's own bench alone, which is what binds at a release
+                         fail pending/*: nothing fails under the pending row acq_engine_175:mutants: remove the row
+   own_bench_engine_175: pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+                         pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+                         mutants.csv: 24,all,caught,test=reset_pulse_copy
 
 In ``mutants_175_1`` the bench and coverage pass (16 of 16 bench items, lines 98.9% and branches 98.8% by
 the locked bench alone), and the draw reads 26 of 30 with the extra bench; the one failure is the pending
-row, which listed the miss and was dropped in ``70eaabb``.
+row, which listed the miss and was dropped in ``70eaabb``. In ``own_bench_engine_175`` the bench passes 17
+of 17 items and coverage is unchanged (lines 98.9%, branches 98.8%). The draw is the same in all three runs.
 
 Survivors
 ---------
@@ -71,27 +80,31 @@ Survivors
        edges or more, and the register takes the cleared ``working_pattern_write`` in them. With
        ``test_mode`` high the reset pin acts directly, so a core reset pulse between two edges during the
        64-cycle pattern copy leaves the register high, and the next edge writes byte 0 into group 1's freshly
-       reset pattern.
+       reset pattern. Caught by the speed grade's own bench since ``f788206`` (``test=reset_pulse_copy``).
 
-The verdicts of 4, 6, 9 and 17 are reasoning on the RTL, backed by the monitors named and by the extra bench
+The verdicts of 4, 6, 9 and 17 are reasoning on the RTL, backed by the monitors named and by the new run
 passing on hand-made copies of each mutant; no formal proof was run. The check itself neither proved nor
-set aside any of them.
+set aside any of them. They are the four survivors of ``own_bench_engine_175``.
 
-The extra bench
----------------
+The new run
+-----------
 
-``tests/bench/acq_engine_extra_tb.sv`` and ``tests/bench/acq_extra_pkg.sv`` are a second bench top that
-extends the locked bench's class with one run, ``test=reset_pulse_copy``. It raises ``test_mode``, accepts a
-committed ``fe_sync``, pulses ``rst_core_n`` low for 1.5 ns between two edges 36 cycles into the copy, lowers
-``test_mode`` with the resets high, writes one rate without a COMMIT and runs an acquisition, checked against
-the bench's model and the truth, with ``LAST_PHASE`` and ``LAST_RATE`` read back. The run takes 0.3 s.
+``test=reset_pulse_copy`` was first an extra bench (``tests/bench``, from ``70eaabb``), which counts for the
+check but not at a release. It is now part of the speed grade's own bench at both levels: the class
+``acq_bench_175`` in ``grade_175/tb/acq_bench_175_pkg.sv`` extends the locked class, and the top
+``grade_175/tb/acq_engine_175_tb.sv`` is the locked top with its module name, class and default run changed
+(``runs/bench_175.rst``). The run raises ``test_mode``, accepts a committed ``fe_sync``, pulses ``rst_core_n``
+low for 1.5 ns between two edges in cycle 37 of the acquisition (byte 31 of the partitions' copy, which the
+interface specification places in cycles 6 to 69), lowers ``test_mode`` with the resets high, writes one rate
+without a COMMIT and runs an acquisition, checked against the bench's model and the truth, with
+``LAST_PHASE`` and ``LAST_RATE`` read back.
 
-.. list-table:: ``tests/bench/run_mutant.sh`` (hand-made copies of each mutant in a scratch folder)
+.. list-table:: ``tests/bench_175/run_mutant.sh`` (hand-made copies of each mutant in a scratch folder)
    :header-rows: 1
 
    * - RTL
-     - Extra bench
-     - Locked bench, 11 runs
+     - The new run
+     - Release 1.1's eleven runs
    * - the speed grade's
      - PASS
      - PASS
@@ -102,27 +115,27 @@ the bench's model and the truth, with ``LAST_PHASE`` and ``LAST_RATE`` read back
      - FAIL (``trk_phase`` of tracks 4 to 7 off the model, ``88e5`` against ``88dd``)
      - PASS
 
-The extra run passes unmutated and fails on 24 with seeds 1 to 8 at 5.714 and 6.666 ns. Built on the mutant
-run's own netlist (``mutated.v``), it passes with no mutant and with 4, 6, 9 and 17, and fails with 24, with
-registers started at 0 and at 1. ``make check-extra-bench-175`` repeats the pass on the RTL and the failure
-on mutant 24, and runs in CI. It was seen to fail with ``EXTRA_BENCH_MUTANT=17`` (the bench passes that
-mutant) and with an edit that breaks the build (the mutant run ends with status 2, not a bench failure).
+The table was made at ``f788206`` with ``tests/bench_175/run_mutant.sh MUTANT`` (the new run, under the speed
+grade's top) and ``run_mutant.sh --locked MUTANT`` (release 1.1's eleven runs under release 1.1's top), at
+5.714 ns. Earlier, with the extra bench of ``70eaabb``, whose ``test_reset_pulse_copy`` is the same task but
+for the placement line, the run passed unmutated and failed on 24 with seeds 1 to 8 at 5.714 and 6.666 ns;
+built on the mutant run's own netlist (``mutated.v``), it passed with no mutant and with 4, 6, 9 and 17, and
+failed with 24, with registers started at 0 and at 1. ``make check-bench-175`` repeats the pass on the RTL and
+the failure on mutant 24 with the speed grade's own bench, and runs in CI.
 
 What stays open
 ---------------
 
-An extra bench counts for the mutant check but not at a release, where the locked bench alone binds, and
-the locked bench has no run that reaches mutant 24. By the release bars the speed grade's top therefore
-stays at 25 of 30 (83.3%), and release 2.0 cannot be signed off while the bench is locked, unless the check
-decides mutant 6 as it did on release 1.1's top and its replacement is caught. ``tb/pending`` holds no row
-for the miss, because outside a release the check passes with the extra bench, and a row with nothing failing
-under it fails that run. Other seeds of
-the locked bench do not help: seeds 1 to 4 on every run and seeds 5 to 24 on eight runs (``workload``,
-``resets``, ``config``, ``sync``, ``edges``, ``registers``, ``tail_resync``, ``uncommitted``) caught none of
-the five, and the only failures of that sweep were ``test=config`` with seeds 10, 19, 22 and 24, which fail
-the same way with no mutant (the working grid's gap, README, Known weaknesses).
+Nothing for the bar: 26 of 30 by the design's own bench. The four survivors stay, with their reasons above.
+Survivor 6 is release 1.1's mutant 5, which the check proved equivalent on release 1.1's top and leaves
+undecided here. Other seeds of the locked bench do not help: seeds 1 to 4 on every run and seeds 5 to 24 on
+eight runs (``workload``, ``resets``, ``config``, ``sync``, ``edges``, ``registers``, ``tail_resync``,
+``uncommitted``) caught none of the five survivors of the locked bench, and the only failures of that sweep
+were ``test=config`` with seeds 10, 19, 22 and 24, which fail the same way with no mutant (the working grid's
+gap, README, Known weaknesses).
 
-The extra run relies on the copy's timing: the pulse is placed 36 cycles after the acquisition starts. If
-the copy moves, the run can pass the mutant without failing. It lowers ``test_mode`` with the resets high,
-which the interface specification allows, since no shift has run (its rule on ``rst_core_n`` applies after
-scan shift).
+The new run relies on the copy's timing, which the interface specification now gives: the run fails if its
+pulse falls outside cycles 6 to 69, and the monitor in ``make check-bench-175`` shows the design's copy in
+those cycles. A design whose copy moved would fail that check, not sign-off's bench, which cannot see the
+copy. The run lowers ``test_mode`` with the resets high, which the interface specification allows, since no
+shift has run (its rule on ``rst_core_n`` applies after scan shift).

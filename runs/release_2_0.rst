@@ -193,3 +193,11 @@ Exit criteria of the speed grade
   simulation; the sustained workload measures a latency of 8,389 cycles against the bound of 8,600; spares,
   decap share and fill density meet the checklist on the final GDS (``check-targets-engine-175``); the drop
   holds with fill and decap in place.
+
+After this run
+--------------
+
+From ``f788206`` the run ``test=reset_pulse_copy`` is part of the speed grade's own bench at both levels, and
+the ``[[extra_bench]]`` entry is gone (``runs/bench_175.rst``). The top then catches 26 of 30 by its own
+bench (``own_bench_engine_175``). No release run has been made since; sign-off's gate-level runs of the top
+with the new bench top fail from one random start (``gatesim_engine_175``, README, Known weaknesses).
