@@ -23,3 +23,7 @@ export RESET_TREE_PORT = rst_core_n
 export RESET_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 export RESET_TREE_FANOUT = 8
 export RESET_TREE_TARGET = 1.75
+# The clock gates' test enables take the reset as data (held open while it is asserted), through one gate that
+# synthesis shares. Their setup is checked at each gate's clock pin, earlier than its flip-flops' by the depth
+# of its subtree, so the branch starts at the port's buffer with a buffer of its own, not at the tree's leaves.
+export RESET_GATE_BUFFER = sg13g2_buf_8

@@ -44,14 +44,29 @@ for {set k 0} {$k < 4} {incr k} {
   lappend partition_pins $iterm
   set reset_y [expr {$reset_y + [partition_pin_y [lindex $partition_y $k] $iterm] / 4.0}]
 }
+# The top's flip-flops take their reset pins from a branch of their own. Any other load is logic that the reset
+# enters as data (the clock gates' test enables, held open while the reset is asserted), and gets a third
+# branch, so that it never waits for the leaves of the flip-flops' tree.
 set top_pins {}
+set gate_pins {}
 foreach iterm [$reset_net getITerms] {
   if {[$iterm isInputSignal] && [lsearch $partition_pins $iterm] < 0} {
-    lappend top_pins $iterm
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      lappend top_pins $iterm
+    } else {
+      lappend gate_pins $iterm
+    }
   }
 }
+set branches [list partitions sg13g2_buf_16 $partition_pins top sg13g2_buf_8 $top_pins]
+if {[llength $gate_pins]} {
+  if {![info exists ::env(RESET_GATE_BUFFER)]} {
+    utl::error FLW 908 "[llength $gate_pins] loads of the core reset are no reset pins, and RESET_GATE_BUFFER is unset"
+  }
+  lappend branches gates $::env(RESET_GATE_BUFFER) $gate_pins
+}
 set reset_row [expr {int(floor(($reset_y - $column_y0) / $row_height))}]
-foreach {side master pins} [list partitions sg13g2_buf_16 $partition_pins top sg13g2_buf_8 $top_pins] {
+foreach {side master pins} $branches {
   set branch [odb::dbNet_create $block rst_core_$side]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] rst_core_${side}_buffer]
   foreach iterm $pins {
@@ -68,6 +83,11 @@ $reset_buffer setPlacementStatus FIRM
 set_dont_touch [get_cells rst_core_partitions_buffer]
 set_dont_touch [get_nets rst_core_partitions]
 set_dont_touch [get_nets [$reset_net getName]]
+if {[llength $gate_pins]} {
+  # the gates' branch keeps its buffer; repair may buffer the net after it
+  set_dont_touch [get_cells rst_core_gates_buffer]
+  utl::info FLW 909 "[llength $gate_pins] logic loads of the core reset on their own branch, rst_core_gates_buffer"
+}
 
 # scan flops, before the power grid
 source [file join [file dirname [info script]] engine_scan_swap.tcl]

@@ -19,6 +19,7 @@ set root_net [[$port_buffer findITerm X] getNet]
 
 # buffers that placement put on the net go, and their loads join the tree
 set sinks {}
+set gate_sinks {}
 set removed 0
 set buffer_nets {}
 set nets [list $root_net]
@@ -37,7 +38,14 @@ while {[llength $nets]} {
       incr removed
       continue
     }
-    lappend sinks [list [[$inst getBBox] xCenter] [[$inst getBBox] yCenter] $iterm]
+    set sink [list [[$inst getBBox] xCenter] [[$inst getBBox] yCenter] $iterm]
+    # a flip-flop's reset pin joins the tree; any other load is logic that the reset enters as data, such as
+    # a clock gate's test enable, and takes a branch of its own
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      lappend sinks $sink
+    } else {
+      lappend gate_sinks $sink
+    }
   }
 }
 foreach net [lsort -unique $buffer_nets] {
@@ -104,6 +112,29 @@ while {[llength $items] > $fanout} {
 foreach item $items {
   [lindex $item 2] connect $root_net
 }
+
+# Logic loads of the reset (the clock gates' test enables, held open while the reset is asserted) are driven
+# by a buffer of their own beside the port's buffer, so that they never wait for the leaves of the tree. The
+# branch after that buffer is left to repair, which buffers it against the gates' own setup checks.
+set gate_buffer ""
+if {[llength $gate_sinks]} {
+  if {![info exists ::env(RESET_GATE_BUFFER)]} {
+    utl::error FLW 966 "reset_tree: [llength $gate_sinks] loads of $::env(RESET_TREE_PORT) are no reset pins, and RESET_GATE_BUFFER is unset"
+  }
+  set gate_buffer [odb::dbInst_create $block [$db findMaster $::env(RESET_GATE_BUFFER)] reset_gates_buffer]
+  set origin [$port_buffer getLocation]
+  $gate_buffer setLocation [lindex $origin 0] [lindex $origin 1]
+  $gate_buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block reset_gates]
+  [$gate_buffer findITerm X] connect $gate_net
+  foreach item $gate_sinks {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  [$gate_buffer findITerm A] connect $root_net
+  utl::info FLW 967 "reset_tree: [llength $gate_sinks] logic loads on their own branch, reset_gates_buffer"
+}
 global_connect
 
 # the tree stays as built: repair would string it into chains again
@@ -113,6 +144,9 @@ foreach inst $buffers {
 }
 $root_net setDoNotTouch 1
 $port_buffer setDoNotTouch 1
+if {$gate_buffer ne ""} {
+  $gate_buffer setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # insertion delay from the port's buffer to the latest sink at the slow corner, against the target
