@@ -14,10 +14,12 @@ G175_ENGINE_NETLIST_FINAL := $(VERIF)/netlist/acq_engine_175_6_final.v
 # steps of CI, and of a release run after both levels' layouts
 G175_CI_STEPS ?= function-group-175 function-engine-175 group-check-175 check-flow-group-175 early-group-175 \
   equiv-group-175 engine-check-175 check-flow-engine-175 early-engine-175 equiv-engine-175 check-xprop-175 \
-  check-scan-group-175 check-scan-engine-175 check-bist-175 check-bench-175
-G175_SIGNOFF_STEPS ?= equiv-group-175 equiv-engine-175 signoff-run-group-175 signoff-run-engine-175 check-xprop-175 \
-  check-scan-group-175 check-scan-engine-175 check-bist-175 check-targets-group-175 check-targets-engine-175 \
-  check-flat-timing-175 check-drop-175 check-antenna-group-175 check-antenna-engine-175 handoff-175 handoff-check-175
+  check-scan-group-175 check-scan-engine-175 check-bist-175 check-bench-175 check-gate-enable-group-175 \
+  check-gate-enable-engine-175
+G175_SIGNOFF_STEPS ?= equiv-group-175 equiv-engine-175 signoff-run-group-175 signoff-run-engine-175 check-bist-starts-175 \
+  check-xprop-175 check-scan-group-175 check-scan-engine-175 check-bist-175 check-targets-group-175 check-targets-engine-175 \
+  check-flat-timing-175 check-gate-enable-group-175 check-gate-enable-engine-175 check-drop-175 \
+  check-antenna-group-175 check-antenna-engine-175 handoff-175 handoff-check-175
 
 .PHONY: function-group-175 function-engine-175 early-group-175 early-engine-175 group-check-175 engine-check-175 \
   check-flow-group-175 check-flow-engine-175 equiv-group-175 equiv-engine-175 check-scan-group-175 \
@@ -130,6 +132,30 @@ check-flat-timing-175: $(G175_GROUP_NETLIST_FINAL) $(G175_ENGINE_NETLIST_FINAL)
 	  GROUP_FLOW_SPEF=$(G175_GROUP_RESULTS)/6_final.spef ENGINE_FLOW_SPEF=$(G175_ENGINE_RESULTS)/6_final.spef \
 	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
 	  SDC=$(G175_ENGINE_SDC) COMPARE_PERIOD=$(G175_PERIOD) scripts/flat_timing.sh
+
+# test=bist on sign-off's gate-level build of the final top, from random starts 1 to 24: each start draws its
+# own start state, in which the synchronized core reset may begin low and rise with no falling edge
+.PHONY: check-bist-starts-175
+check-bist-starts-175:
+	GATESIM=$(G175_ENGINE_SIGNOFF)/gatesim/final STARTS=24 OUT=$(VERIF)/bist_starts_175 tests/gatesim/bist_starts.sh
+
+# The core reset into the clock gates' test enables, each gate's setup and hold at its own clock pin in func and
+# mbist at both corners, with the recovery slack beside it: the partition alone against its own budget, and
+# the top flat with its four partitions. Netlists and parasitics from the last sign-off run of each level.
+.PHONY: check-gate-enable-group-175 check-gate-enable-engine-175
+check-gate-enable-group-175: $(G175_GROUP_NETLIST_FINAL)
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/gate_enable_group_175 LEVEL=partition SDC=constraints/acq_group_175.sdc \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
+	  GATE_COUNT=9 RESET_SOURCES=rst_core_n PARTITION_SIGNOFF=$(G175_GROUP_SIGNOFF) \
+	  PARTITION_FLOW_NETLIST=$< PARTITION_FLOW_SPEF=$(G175_GROUP_RESULTS)/6_final.spef scripts/gate_enable_timing.sh
+
+check-gate-enable-engine-175: $(G175_GROUP_NETLIST_FINAL) $(G175_ENGINE_NETLIST_FINAL)
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/gate_enable_engine_175 LEVEL=top SDC=$(G175_ENGINE_SDC) \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
+	  GATE_COUNT=38 RESET_SOURCES='u_reset_sync_core.stage2*' PARTITION_SIGNOFF=$(G175_GROUP_SIGNOFF) \
+	  PARTITION_FLOW_NETLIST=$(word 1,$^) PARTITION_FLOW_SPEF=$(G175_GROUP_RESULTS)/6_final.spef \
+	  TOP_SIGNOFF=$(G175_ENGINE_SIGNOFF) TOP_FLOW_NETLIST=$(word 2,$^) TOP_FLOW_SPEF=$(G175_ENGINE_RESULTS)/6_final.spef \
+	  scripts/gate_enable_timing.sh
 
 # targets that sign-off does not measure, on the final DEF and GDS; the speed grade uses no spare cell
 check-targets-group-175:

@@ -3,26 +3,36 @@
 # sign-off left beside its logs (run 'signoff run signoff/acq_engine_175.toml --only gatesim --out
 # build/signoff/gatesim_engine_175' first), with gatesim_reset_monitor.sv bound in, and runs test=bist from
 # the start states that sign-off uses (seeds 1 to 3 and all ones). For each it prints the bench's verdict
-# and the probe's lines. Output: build/probes/gatesim_reset_start.
+# and the probe's lines. Output: build/probes/gatesim_reset_start, or OUT.
+# The top's gate-level run reads its partitions as RTL from the speed grade's source copy, and the start
+# states follow every variable the build holds, so SOURCE=DIR builds with another copy of that source in
+# place of build/grade_175/src (an earlier commit's RTL, to repeat that commit's run).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
 gatesim=${GATESIM:-build/signoff/gatesim_engine_175/gatesim/final}
-out=build/probes/gatesim_reset_start
+out=${OUT:-build/probes/gatesim_reset_start}
+source_dir=${SOURCE:-}
 for f in build.log.cmd compile.log.cmd run.test=bist.seed1.log.cmd; do
   [ -f "$gatesim/$f" ] || { echo "gatesim_reset_start: $gatesim/$f is missing"; exit 1; }
 done
 rm -rf "$out"
 mkdir -p "$out"
+out=$(realpath "$out")
 obj=$(realpath "$gatesim")/obj
 # sign-off's build with another object folder and the monitor added
-sed -e "s#--Mdir [^ ]*#--Mdir $root/$out/obj#" -e "s#\$# $root/tests/probes/gatesim_reset_monitor.sv#" \
+sed -e "s#--Mdir [^ ]*#--Mdir $out/obj#" -e "s#\$# $root/tests/probes/gatesim_reset_monitor.sv#" \
   "$gatesim/build.log.cmd" > "$out/build.sh"
-sed -e "s#^cd [^ ]* #cd $root/$out #" -e "s#-C obj#-C $root/$out/obj#" "$gatesim/compile.log.cmd" >> "$out/build.sh"
+sed -e "s#^cd [^ ]* #cd $out #" -e "s#-C obj#-C $out/obj#" "$gatesim/compile.log.cmd" >> "$out/build.sh"
 grep -q "gatesim_reset_monitor.sv" "$out/build.sh" || { echo "gatesim_reset_start: the build command was not read"; exit 1; }
+if [ -n "$source_dir" ]; then
+  grep -q "$root/build/grade_175/src/" "$out/build.sh" || { echo "gatesim_reset_start: the build reads no source copy"; exit 1; }
+  [ -d "$source_dir/rtl" ] || { echo "gatesim_reset_start: $source_dir/rtl is missing"; exit 1; }
+  sed -i "s#$root/build/grade_175/src/#$(realpath "$source_dir")/#g" "$out/build.sh"
+fi
 bash "$out/build.sh" > "$out/build.log" 2>&1 || { echo "gatesim_reset_start: build failed, see $out/build.log"; exit 1; }
 for start in seed1 seed2 seed3 ones; do
-  cmd=$(sed "s#$obj/bench#$root/$out/obj/bench#" "$gatesim/run.test=bist.$start.log.cmd")
+  cmd=$(sed "s#$obj/bench#$out/obj/bench#" "$gatesim/run.test=bist.$start.log.cmd")
   log=$out/bist.$start.log
   bash -c "$cmd" > "$log" 2>&1 || true
   echo "== test=bist from start $start ($log)"
