@@ -128,6 +128,13 @@ foreach {reset period} [list rst_core_n $core_period rst_pkt_n $packet_period rs
   set_false_path -hold -from [get_ports $reset]
 }
 
+# The synchronized core reset is a clk_core path from the synchronizer's last stage, with no exception, into
+# three branches: the partitions' rst_core_n pins, the top's flip-flops' reset pins (recovery), and the enable
+# gate that holds the rate fit's and the CORDIC's clock gates open while the reset is asserted, checked at
+# each gate's clock pin, ahead of the tree that the gate drives. A partition takes 1.7 ns of the period for its
+# pin, its share derived in its own constraints from recovery and from its clock gates' enables; sign-off's
+# flat timing times each path end to end.
+
 # crossing guard
 # The core side's up flag gates pkt_rx_ready and pkt_tx_valid without a synchronizer. It falls only while the
 # core reset is asserted, without a clock like the reset itself, and rises only while the link side's own term

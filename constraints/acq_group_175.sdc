@@ -58,6 +58,17 @@ set_output_delay {*}$outside -min 0.0 $result_outputs
 # The reset comes from the top's synchronizer, released on clk_core. The top carries it on one net to this
 # edge in 1.7 ns, its 150 MHz share of 2.0 of 6.666 ns, and the rest of the period goes to the tree that fans
 # it out to every register here, built ahead of placement with a target insertion delay.
+# The reset also enters every clock gate's test enable, which holds the gate open while the reset is asserted.
+# That path is checked at the gate's own clock pin, which the tree reaches up to about 1.0 ns before the
+# flip-flops' mean arrival (a lane gate, whose subtree spans its strip), against the gate cell's setup of about
+# 0.22 ns. It takes a branch of its own from the port's buffer (the layout's reset tree script), so the share is
+# derived from both paths:
+#   recovery: 5.714 - 0.2 - 1.7 - 0.33 (recovery time) = 3.48 ns for the port buffer and the tree (target 1.75)
+#   gate enable: 5.714 - 0.2 - 1.7 - 0.22 (setup) - 1.0 (gate ahead of the mean) = 2.59 ns for the port buffer,
+#   the gates' branch, the enable gate and its buffers to the nine gates
+# Both fit the 150 MHz share scaled to the period, so the top keeps 1.7 ns. The gate path is the tighter of the
+# two: with the branch that the layout builds (1.2 ns) it would allow a share of about 3.05 ns, and recovery
+# about 3.83 ns (runs/gate_reset_1.rst gives the slacks of both at each corner).
 set reset_share 1.7
 set_input_delay {*}$outside -max $reset_share [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]

@@ -741,6 +741,11 @@ What changes
        ports with the speed grade's Liberty views.
    * - SRAMs in scan test
      - idle while ``test_mode`` is high, in shift and in capture
+   * - Clock gates in reset
+     - every clock gate of the core domain is open while the core reset
+       is asserted, so the gated registers are clocked through the reset
+       and the core draws clock power then; they load nothing until their
+       own enable asks after the release
    * - Supply current
      - higher, with the static drop (section Supply below)
 

@@ -450,8 +450,10 @@ and keeps everything else that the integrator sees: the function of release
 1.1 cycle for cycle, the test-mode hold included, the ports, pin places and
 pin order of both levels, the outline, ``clk_pkt`` at 10 ns, ``clk_tap`` at
 50 ns, the shift at 40 ns, the uncertainties and the port budgets in ns.
-Its RTL is release 1.1's with two modules replaced (``grade_175/rtl``), so
-that the SRAMs are idle in scan test. Its levels are ``acq_group_175`` and
+Its RTL is release 1.1's with six modules replaced (``grade_175/rtl``):
+two so that the SRAMs are idle in scan test, and the five that hold a clock
+gate, so that each gate is open while the core reset is asserted (Gated
+registers in reset, below). Its levels are ``acq_group_175`` and
 ``acq_engine_175``, laid out again on the 150 MHz floorplan, grid and pins
 with their own constraints (``constraints/acq_group_175.sdc``,
 ``constraints/acq_engine_175.sdc``) and flow settings
@@ -637,6 +639,46 @@ The figures of the 175 MHz column come from the flow's logs
 (``4_1_cts.log`` and ``3_3_place_gp.log``) of the layouts that
 ``group_175_signoff_1`` and ``engine_175_signoff_1`` judged; they move by a
 few ps from one layout to the next.
+
+Gated registers in reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a gate-level simulation from a random start the top's synchronized core
+reset can start low and rise without ever falling, and simulation applies an
+asynchronous clear only at its falling edge or at a clock edge. A register
+behind a clock gate that stays closed then keeps its start value through the
+reset, which silicon, whose clear acts by level, does not. In the speed grade
+every clock gate's test enable is therefore ``test_mode`` or the asserted
+core reset, at all five kinds of gate: the four lanes, the four capture
+packers and the memory BIST engine of each partition, and the rate fit and
+the CORDIC of the top. Synthesis shares one enable gate at each level
+(``test_mode`` low and the reset high closes it), so each level has one new
+load on its reset net.
+
+The enable falls with the synchronous release and must reach every gate
+before the first clock edge after it. The gate's check is made at its own
+clock pin, which the tree reaches ahead of the flip-flops behind it: about
+1.0 ns ahead of the partition's mean arrival for a lane gate, whose subtree
+spans its strip, and about as much for the top's two gates, whose clock pins
+are moved up the main tree. Hung on the leaves of the flip-flops' reset tree
+(1.69 ns) the path would have the least slack of the partition, so each level
+gives its enable gate a buffered branch of its own from the reset's source.
+In the partition the reset tree script leaves every load that is not a
+flip-flop's reset pin out of the tree and drives it from an ``sg13g2_buf_8``
+beside the port's buffer; repair buffers the enable gate's output to the nine
+gates. At the top the floorplan gives the synchronizer a third branch buffer,
+beside those of the partitions and the top's flip-flops. No register stage is
+added to the release, and the flip-flops' tree keeps its target of 1.75 ns.
+
+The partition's budget for ``rst_core_n`` follows from both paths. Recovery
+leaves the port's buffer and the tree 5.714 - 0.2 - 1.7 - 0.33 = 3.48 ns. The
+gate path leaves the port's buffer, the branch, the enable gate and its
+buffers 5.714 - 0.2 - 1.7 - 0.22 (the gate cell's setup) - 1.0 (the gate
+ahead of the mean) = 2.59 ns. Both fit the 150 MHz share scaled to the
+period, so the top keeps 1.7 ns to bring the reset to the partition's pin;
+the gate path is the tighter of the two. Both levels' constraints give the
+derivation, and ``runs/gate_reset_1.rst`` gives the slack of the new path
+beside recovery at each corner.
 
 Budgets across the partition's edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
