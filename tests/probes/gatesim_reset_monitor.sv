@@ -18,14 +18,15 @@ module gatesim_reset_monitor;
     end \
     always @(negedge G.rst_core_n) fell[K] = 1'b1; \
     always @(posedge G.rst_core_n) \
-      if (fell[K]) \
+      if ($time == 0) ; /* the start state settling, not a release */ \
+      else if (fell[K]) \
         $display("PROBE partition %0d: core reset rises at %0t after a falling edge; BIST engine state %b, fail %b, compare pipeline %b", \
                  K, $time, G.u_march.state, G.u_march.fail, G.u_march.check_pipe); \
       else \
         $display("PROBE partition %0d: core reset rises at %0t with no falling edge since the start; BIST engine state %b, fail %b, compare pipeline %b", \
                  K, $time, G.u_march.state, G.u_march.fail, G.u_march.check_pipe); \
     always @(posedge G.rst_core_n) \
-      $display("PROBE partition %0d: lanes 0 to 3 and packers 0 to 3 off their reset values: %b", K, `GATED_NONZERO(G));
+      if ($time > 0) $display("PROBE partition %0d: lanes 0 to 3 and packers 0 to 3 off their reset values: %b", K, `GATED_NONZERO(G));
   `GROUP_PROBE(0, acq_engine_175_tb.dut.u_u_group0)
   `GROUP_PROBE(1, acq_engine_175_tb.dut.u_u_group1)
   `GROUP_PROBE(2, acq_engine_175_tb.dut.u_u_group2)

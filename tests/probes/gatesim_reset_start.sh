@@ -31,10 +31,31 @@ if [ -n "$source_dir" ]; then
   sed -i "s#$root/build/grade_175/src/#$(realpath "$source_dir")/#g" "$out/build.sh"
 fi
 bash "$out/build.sh" > "$out/build.log" 2>&1 || { echo "gatesim_reset_start: build failed, see $out/build.log"; exit 1; }
-for start in seed1 seed2 seed3 ones; do
-  cmd=$(sed "s#$obj/bench#$out/obj/bench#" "$gatesim/run.test=bist.$start.log.cmd")
+# sign-off's four starts, then random starts 4 to LAST_SEED (default 3: none) from the seed-1 command
+last_seed=${LAST_SEED:-3}
+starts="seed1 seed2 seed3 ones"
+for seed in $(seq 4 "$last_seed"); do
+  starts="$starts seed$seed"
+done
+for start in $starts; do
+  if [ -f "$gatesim/run.test=bist.$start.log.cmd" ]; then
+    cmd=$(sed "s#$obj/bench#$out/obj/bench#" "$gatesim/run.test=bist.$start.log.cmd")
+  else
+    cmd=$(sed -e "s#$obj/bench#$out/obj/bench#" -e "s/+verilator+seed+1\b/+verilator+seed+${start#seed}/g" \
+      "$gatesim/run.test=bist.seed1.log.cmd")
+  fi
   log=$out/bist.$start.log
   bash -c "$cmd" > "$log" 2>&1 || true
   echo "== test=bist from start $start ($log)"
-  grep -E "^PROBE|BENCH (PASS|FAIL)" "$log" | head -n 12
+  grep -E "^PROBE|BENCH (PASS|FAIL)" "$log" | head -n 16
+done
+# one line a start: whether any partition's reset rose with no falling edge, and whether any sampled gated
+# register was off its reset value when it rose
+for start in $starts; do
+  log=$out/bist.$start.log
+  no_edge=$(grep -c "with no falling edge" "$log" || true)
+  off=$(grep "off their reset values" "$log" | grep -c -v "values: 00000000$" || true)
+  pipe=$(grep "rises at" "$log" | grep -c -v "fail 0000, compare pipeline 00$" || true)
+  verdict=$(grep -m 1 -E 'BENCH (PASS|FAIL)' "$log" || echo "no verdict")
+  echo "SUMMARY $start: partitions released with no falling edge $no_edge, with BIST registers off reset $pipe, with lanes or packers off reset $off; $verdict"
 done
