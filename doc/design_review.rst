@@ -497,3 +497,71 @@ the speed grade's own bench, which is release 1.1's bench with one run added
        ``make check-bench-175`` a monitor bound into the design shows each
        partition's copy in cycles 6 to 69 and the pulse cutting it in the
        cycle that the run prints.
+
+The speed grade's gate-level failure from a start with no falling reset edge
+(``runs/bench_175.rst``) was read against the plan's subsection Gated
+registers in reset. Three findings follow; the answers are in the speed
+grade's RTL, its layout scripts and constraints, and in checks of the
+project's own (``runs/gate_reset_1.rst``).
+
+.. list-table:: Release 2.0, gated registers in reset
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R6-1
+     - high
+     - Sign-off's gate-level run of the speed grade's final top failed
+       ``test=bist``, ``test=bist_fault`` and ``test=sync`` from random
+       start 1: the synchronized core reset started low and rose with no
+       falling edge, so the registers behind the memory BIST engine's
+       closed clock gate in ``u_group3`` kept their start values, and the
+       first BIST flagged all four of its SRAMs. Silicon clears them; the
+       simulation did not.
+     - In the speed grade every clock gate's test enable is ``test_mode``
+       or the asserted core reset, at all five kinds of gate and at both
+       levels (``grade_175/rtl``; the interface specification, Clocks,
+       resets and modes). The locked bench is unchanged, and release 1.1
+       keeps its gates.
+     - Sign-off's ``gatesim`` at both levels in ``group_175_signoff_2``,
+       ``engine_175_signoff_2`` and the release run ``release_2_0_2``
+       (24 of 24 at each level); ``make check-bist-starts-175``
+       (``test=bist`` from random starts 1 to 24 on the final top, 24
+       passed; 23 of 24 on the earlier netlist); the probe
+       ``tests/probes/gatesim_reset_start.sh`` on both netlists.
+   * - R6-2
+     - high
+     - The reset's release into the gates' enables is checked at each
+       gate's clock pin, up to about 1.0 ns ahead of its flip-flops. Driven
+       from the leaves of the flip-flops' reset tree, a late enable would
+       let the gated registers load once in the first cycle after the
+       release.
+     - Each level's enable gate takes a buffered branch of its own from the
+       reset's source: the partition's reset tree script drives it from a
+       buffer beside the port's buffer, and the top's floorplan gives the
+       synchronizer a third branch. The path is timed in ``func`` and
+       ``mbist`` with no exception, and both levels' constraints and the
+       plan derive the partition's 1.7 ns share from it and from recovery.
+       No register stage is added.
+     - ``make check-gate-enable-group-175`` and
+       ``check-gate-enable-engine-175`` (each gate's worst setup and hold
+       at its clock pin from the reset's source, with recovery beside it,
+       at both corners; seen to fail on the earlier netlists, which have no
+       such path); sign-off's ``slack``; the locked runs ``resets`` and
+       ``test_hold`` in sign-off's ``bench``.
+   * - R6-3
+     - low
+     - A mutant that drops the reset term from a gate's enable changes
+       nothing in the RTL runs, which start from zeros and give every later
+       reset a falling edge.
+     - None in the design or the bench. Every survivor is named and
+       analysed.
+     - Sign-off's ``mutants`` at both levels by the speed grade's own
+       bench. No such mutant was drawn: the partition's draw took two in
+       the new expressions, a packer gate's ``test_enable`` stuck at 1 (3
+       and 11), which the check set aside by its rule, as scan mode,
+       and the top's took none (``runs/gate_reset_1.rst``).
