@@ -201,3 +201,116 @@ From ``f788206`` the run ``test=reset_pulse_copy`` is part of the speed grade's 
 the ``[[extra_bench]]`` entry is gone (``runs/bench_175.rst``). The top then catches 26 of 30 by its own
 bench (``own_bench_engine_175``). No release run has been made since; sign-off's gate-level runs of the top
 with the new bench top fail from one random start (``gatesim_engine_175``, README, Known weaknesses).
+
+Run ``release_2_0_2``
+---------------------
+
+Run ``release_2_0_2`` is ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=6`` at commit ``52b7432``,
+started at 06:54 on 2026-12-24 on an empty build folder in a clean work tree, after the speed grade's clock
+gates were held open while the core reset is asserted (``runs/gate_reset_1.rst``). It built both products
+from synthesis to GDS, release 1.1 first, judged all four levels by the release bars, ran the project's checks
+on every final layout and built the hand-off views. Its speed-grade layouts have the same SHA-256 of both
+final DEFs as those of ``group_175_signoff_2`` and ``engine_175_signoff_2``.
+
+All four levels pass sign-off by the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS acq_engine_eco: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS acq_group_175: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS acq_engine_175: 33 passed; not applicable: rebuilt
+
+Two of the speed grade's own checks fail, so release 2.0 is not declared:
+
+.. code-block:: text
+
+   FAIL check-targets-group-175 (21 s)
+     FAIL spare-group spacing: 158.5 um (at most 150.0 um along x plus y from every cell to the centre of a
+     complete group; farthest g_lane\[0\].u_lane.g_track\[2\].u_correlator.correlation_i\[1\]$_DFFE_PN0P_ at
+     (1121.5, 478.2); 6 cells beyond; straight-line worst 112.7 um; 56 complete groups, 0 incomplete)
+   FAIL check-flat-timing-175 (8 s)
+     FAIL func fast hold: flat 0.0421 ns, sign-off partition 0.0622 ns, top 0.0685 ns, -20.1 ps (at least -11.4 ps)
+     FAIL shift fast hold: flat 0.0421 ns, sign-off partition 0.1021 ns, top 0.0546 ns, -12.5 ps (at least -11.4 ps)
+     FAIL mbist fast hold: flat 0.0421 ns, sign-off partition 0.0622 ns, top 0.0685 ns, -20.1 ps (at least -11.4 ps)
+
+* Spare-group spacing (a target of the specification's checklist). The partition's spare groups stand on a
+  grid whose tile centres move below an SRAM when they fall inside its keep-out. Of the three gaps between the
+  four SRAMs, the outer two received a group that way and the middle one (x 1,054 to 1,182 um) none. Six cells
+  that placement put deep in that gap, next to the SRAM row's pins, are 158.5 um from the nearest group. In the
+  layouts of ``release_2_0`` the same grid served, since no cell stood that far into the gap.
+* Flat hold against the levels' figures (the project's check that the split between the levels adds up).
+  Every flat hold slack is positive; the worst, 42 ps at the fast corner, is the output ``trk_phase[69]``
+  against its budget, which counts from the mean ``clk_core`` arrival. Flat timing takes that mean over the
+  partitions' flip-flops too and picks a reference register in ``u_group3`` at 0.880 ns; the top's sign-off,
+  which reads the partitions' views, takes its own flip-flops' mean, 0.771 ns, and gives the same path 0.168
+  ns. In ``release_2_0`` the same comparison gave -8.4 ps, inside the allowance; the layouts moved it by 12
+  ps. The partitions' flip-flops are clocked about 0.1 ns after the top's own at the fast corner in both runs.
+
+The whole run took 6,532 s (109 minutes): 502 s of layouts, then the two lanes side by side; 33 steps passed and
+2 failed. Everything else passed: release 1.1's 16 steps; the speed grade's equivalence (both final netlists), both
+sign-off runs, ``check-bist-starts-175`` (24 of 24), reset, scan through 6 and 36 chains with capture rounds
+(every SRAM idle), BIST on both final netlists, the top's targets (17 of 17), the new path at both levels
+(``check-gate-enable-group-175`` and ``-engine-175``), the block's drop ((1.147% + 0.101%) x 1.25 = 1.559% on
+VDD, 1.505% on VSS, of 2%), the strict antenna deck at both levels, and the hand-off views
+(``handoff-175``, ``handoff-check-175``).
+
+.. list-table:: Before and after the gates were held open in reset
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (``release_2_0``; gate level and own-bench mutants at ``f788206``)
+     - After (``release_2_0_2``)
+   * - Sign-off by the release bars, partition and top
+     - PASS and FAIL (mutants)
+     - PASS and PASS
+   * - Gate-level items, partition and top (``gatesim``)
+     - 24 of 24 and 21 of 24 (``test=bist``, ``bist_fault``, ``sync`` from start 1)
+     - 24 of 24 and 24 of 24
+   * - ``test=bist`` from random starts 1 to 24, final top
+     - 23 of 24
+     - 24 of 24
+   * - Mutants, partition (all, control)
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - Mutants, top (all, control)
+     - 25 of 30 by the locked bench; 26 of 30 and 18 of 20 by the own bench
+     - 27 of 30, 19 of 20 by the own bench
+   * - Partition setup and hold (slow, fast)
+     - 0.181 and 0.068 ns
+     - 0.295 and 0.062 ns
+   * - Top setup and hold
+     - 0.434 and 0.041 ns
+     - 0.331 and 0.055 ns
+   * - Reset into the gate enables, setup slow / fast, partition
+     - no such path
+     - 1.354 / 2.848 ns
+   * - The same, top flat
+     - no such path
+     - 1.507 / 3.884 ns
+   * - Recovery, partition (slow / fast)
+     - 2.042 / 3.005 ns
+     - 2.127 / 3.039 ns
+   * - Recovery, top (slow / fast)
+     - 1.999 / 4.045 ns
+     - 1.289 / 3.777 ns
+   * - Workload power, partition and top
+     - 50.57 and 258.38 mW
+     - 50.29 and 258.00 mW
+   * - Static drop at the draw, top and partition (VDD)
+     - 1.150% and 0.106%
+     - 1.147% and 0.101%
+   * - Block's drop at 1.25 times the draw (VDD, VSS)
+     - 1.569%, 1.404%
+     - 1.559%, 1.505%
+   * - Spare-group spacing, partition and top
+     - within 150 um at both
+     - 158.5 um (miss) and 141.0 um
+   * - Flat hold against the levels' figures
+     - 24 of 24
+     - 21 of 24 (miss)
+
+The top's recovery slack fell by 0.71 ns at the slow corner: repair built the top flip-flops' reset branch
+differently, and its worst path now runs through a chain of small buffers to the score unit. It stays positive
+with 1.29 ns. The new path's figures are those of ``runs/gate_reset_1.rst``, made on the same layouts.
