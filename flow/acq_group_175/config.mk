@@ -27,3 +27,7 @@ export RESET_TREE_TARGET = 1.75
 # synthesis shares. Their setup is checked at each gate's clock pin, earlier than its flip-flops' by the depth
 # of its subtree, so the branch starts at the port's buffer with a buffer of its own, not at the tree's leaves.
 export RESET_GATE_BUFFER = sg13g2_buf_8
+# Spare groups: the grid of the 150 MHz partition, and a group in each gap between two SRAMs that the grid
+# leaves without one, since placement puts cells deep into those gaps (the middle gap's cells stood 158.5 um
+# from the nearest group in run release_2_0_2, against the 150 um reach).
+export SPARE_GAP_GROUPS = 1

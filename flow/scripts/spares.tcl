@@ -64,6 +64,47 @@ foreach blockage [$block getBlockages] {
 set clock_net [[$block findBTerm clk_core] getNet]
 set site_width 0.48
 set row_height 3.78
+# one group of the cells above, from (x, y) to the east
+# (hooks run inside a procedure, so it takes what it needs as arguments or from the database)
+proc place_group {prefix x y group_masters} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_net [[$block findBTerm clk_core] getNet]
+  set cells [dict create]
+  foreach {role name} $group_masters {
+    set inst [odb::dbInst_create $block [$db findMaster $name] "${prefix}_$role"]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+    dict set cells $role $inst
+  }
+
+  # inputs tied; the flops are clocked so that the tree and the timer see them as registers
+  set low [odb::dbNet_create $block "${prefix}_low"]
+  set high [odb::dbNet_create $block "${prefix}_high"]
+  [[dict get $cells tie_low] findITerm L_LO] connect $low
+  [[dict get $cells tie_high] findITerm L_HI] connect $high
+  foreach role {flop_0 flop_1} {
+    set flop [dict get $cells $role]
+    [$flop findITerm D] connect $low
+    [$flop findITerm RESET_B] connect $high
+    [$flop findITerm CLK] connect $clock_net
+  }
+  foreach {role pins} {nand {A B} nor {A B} inv_0 A inv_1 A gate {CLK GATE SCE}} {
+    foreach pin $pins {
+      [[dict get $cells $role] findITerm $pin] connect $low
+    }
+  }
+
+  # The flops stay free of dont_touch until the tree is built, since the tree builder stops on one.
+  foreach role {nand nor inv_0 inv_1 gate tie_low tie_high} {
+    [dict get $cells $role] setDoNotTouch 1
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+}
+
 set count 0
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -78,40 +119,43 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {round($x / $site_width) * $site_width}]
     set y [expr {[$core yMin] / double($dbu) + floor(($y - [$core yMin] / double($dbu)) / $row_height) * $row_height}]
 
-    set prefix "spare_${row}_${column}"
-    set cells [dict create]
-    foreach {role name} $group_masters {
-      set inst [odb::dbInst_create $block [$db findMaster $name] "${prefix}_$role"]
-      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $inst setPlacementStatus PLACED
-      set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
-      dict set cells $role $inst
-    }
+    place_group "spare_${row}_${column}" $x $y $group_masters
+    incr count
+  }
+}
 
-    # inputs tied; the flops are clocked so that the tree and the timer see them as registers
-    set low [odb::dbNet_create $block "${prefix}_low"]
-    set high [odb::dbNet_create $block "${prefix}_high"]
-    [[dict get $cells tie_low] findITerm L_LO] connect $low
-    [[dict get $cells tie_high] findITerm L_HI] connect $high
-    foreach role {flop_0 flop_1} {
-      set flop [dict get $cells $role]
-      [$flop findITerm D] connect $low
-      [$flop findITerm RESET_B] connect $high
-      [$flop findITerm CLK] connect $clock_net
+# With SPARE_GAP_GROUPS set, a gap between two SRAM keep-outs side by side holds rows, and a grid tile whose
+# centre falls inside a keep-out moves its group below it; each such gap without a group then gets one in its
+# middle, so that cells placed deep in the gap keep a group within reach.
+if {[info exists ::env(SPARE_GAP_GROUPS)] && $::env(SPARE_GAP_GROUPS)} {
+  set boxes [lsort -integer -index 0 [lmap box $keepouts { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]]
+  set gap 0
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    lassign $left -> y0 x0 y1
+    set x1 [lindex $right 0]
+    if {$x1 - $x0 < $group_width * $dbu || [lindex $right 1] != $y0} {
+      continue
     }
-    foreach {role pins} {nand {A B} nor {A B} inv_0 A inv_1 A gate {CLK GATE SCE}} {
-      foreach pin $pins {
-        [[dict get $cells $role] findITerm $pin] connect $low
+    set taken 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_*_flop_0 [$inst getName]]} {
+        lassign [$inst getLocation] ix iy
+        if {$ix >= $x0 && $ix + $group_width * $dbu <= $x1 && $iy >= $y0} {
+          set taken 1
+        }
       }
     }
-
-    # The flops stay free of dont_touch until the tree is built, since the tree builder stops on one.
-    foreach role {nand nor inv_0 inv_1 gate tie_low tie_high} {
-      [dict get $cells $role] setDoNotTouch 1
+    if {$taken} {
+      continue
     }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
+    set x [expr {round((($x0 + $x1) / 2.0 / $dbu - $group_width / 2) / $site_width) * $site_width}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    set y [expr {[$core yMin] / double($dbu) + floor(($y - [$core yMin] / double($dbu)) / $row_height) * $row_height}]
+    place_group "spare_gap_$gap" $x $y $group_masters
     incr count
+    utl::info FLW 971 [format "spares: group spare_gap_%d in the gap from %.1f to %.1f um, at (%.2f, %.2f)" \
+      $gap [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $x $y]
+    incr gap
   }
 }
 global_connect
