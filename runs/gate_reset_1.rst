@@ -176,3 +176,35 @@ gate's ``test_enable`` stuck at 1 (the gate always open), which the check set as
 No drawn mutant drops the reset term from a gate's enable. At the top 6 (an ``advance`` bit in the phase
 advance's load step) and 98 (``word_best`` never reset) are now proved equivalent, where before they were
 survivors; every survivor is one that ``runs/mutants_175.rst`` already analyses, and there is no new one.
+
+After ``release_2_0_2``: a spare group in the SRAMs' middle gap
+--------------------------------------------------------------
+
+``release_2_0_2`` failed two of the speed grade's own checks (``runs/release_2_0.rst``). At ``b080974`` the
+partition's spare script places a group in each gap between two SRAMs that its grid leaves without one
+(``SPARE_GAP_GROUPS``, set for the speed grade only): ``spare_gap_0`` at (1,096.32, 468.72) in the gap from
+1,054.3 to 1,182.5 um. Release 1.0's rebuilt layouts still match all eight checksums. Both levels were laid
+out again and judged with ``--record`` in ``group_175_signoff_3`` (every check) and ``engine_175_signoff_3``
+(every check but ``drc``, whose extra rules take hours outside a release; ``lvs`` and ``levels`` ran after the
+partition's run had passed):
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group_175: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PARTIAL acq_engine_175 (not signed off): 31 passed; not applicable: rebuilt, record; not run: drc
+
+* Partition: setup 0.223 ns, hold 0.083 ns, 50.30 mW, drop 0.147%, utilization 66.9%; mutants 27 of 30 and 17
+  of 20, the same survivors. Top: setup 0.449 ns, hold 0.059 ns, 257.97 mW, drop 1.150%; mutants 27 of 30 and
+  19 of 20, the same survivors; ``gatesim`` 24 of 24 at both levels.
+* ``check-targets-group-175``: 13 of 13, spare-group spacing 147.9 um; ``check-targets-engine-175``: 17 of 17.
+* ``check-flat-timing-175``: 24 of 24; the fast-corner hold is now 0.0701 ns flat against 0.0831 (partition) and
+  0.0621 ns (top), +8.0 ps. Nothing was done for this check: the output path and the reference registers
+  moved with the new layout, and the split between the two references (the partitions' flip-flops clocked
+  about 0.1 ns after the top's at the fast corner) is unchanged, so the margin depends on the layout.
+* ``check-gate-enable-*-175``: the partition's worst gate enable setup fell to 0.941 ns at the slow corner
+  (2.736 fast; hold 1.304 and 0.474), with recovery at 2.137 and 3.039 ns; the top flat has 1.257 and 3.885
+  ns, with recovery at 1.564 and 3.928 ns. The partition's share from the gate path is now at most 1.7 + 0.941
+  = 2.64 ns, still above 1.7 ns.
+* ``check-bist-starts-175``: 24 of 24.
+
+No release run has been made on these layouts.

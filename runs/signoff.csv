@@ -14,19 +14,19 @@ acq_engine,synth_cells,42240
 acq_engine,timed_endpoints,62490
 acq_engine,wire_length_um,2.43991e+06
 acq_engine_175,bench_acq_latency_cycles,8389
-acq_engine_175,cell_area_um2,895486
+acq_engine_175,cell_area_um2,893184
 acq_engine_175,core_area_um2,6.47446e+06
 acq_engine_175,die_area_um2,6.57565e+06
 acq_engine_175,excepted_endpoints,748
 acq_engine_175,exceptions,13
-acq_engine_175,hold_slack_ns,0.054635
+acq_engine_175,hold_slack_ns,0.058712
 acq_engine_175,max_delays_ns,105.714
 acq_engine_175,period_ns,5.714
-acq_engine_175,power_mw,257.997
-acq_engine_175,setup_slack_ns,0.330828
+acq_engine_175,power_mw,257.966
+acq_engine_175,setup_slack_ns,0.448922
 acq_engine_175,synth_cells,44014
 acq_engine_175,timed_endpoints,62491
-acq_engine_175,wire_length_um,2.56904e+06
+acq_engine_175,wire_length_um,2.55116e+06
 acq_engine_eco,bench_acq_latency_cycles,8389
 acq_engine_eco,cell_area_um2,880909
 acq_engine_eco,core_area_um2,6.47446e+06
@@ -55,15 +55,15 @@ acq_group,synth_cells,29859
 acq_group,timed_endpoints,37430
 acq_group,wire_length_um,1.57788e+06
 acq_group_175,bench_acq_latency_cycles,8389
-acq_group_175,cell_area_um2,600000
+acq_group_175,cell_area_um2,596731
 acq_group_175,core_area_um2,1.18705e+06
 acq_group_175,die_area_um2,1.20908e+06
 acq_group_175,excepted_endpoints,0
 acq_group_175,exceptions,4
-acq_group_175,hold_slack_ns,0.062228
+acq_group_175,hold_slack_ns,0.083078
 acq_group_175,period_ns,5.714
-acq_group_175,power_mw,50.2909
-acq_group_175,setup_slack_ns,0.29468
+acq_group_175,power_mw,50.2972
+acq_group_175,setup_slack_ns,0.223434
 acq_group_175,synth_cells,30160
 acq_group_175,timed_endpoints,37104
-acq_group_175,wire_length_um,1.57506e+06
+acq_group_175,wire_length_um,1.56827e+06
