@@ -226,6 +226,10 @@ module acq_control
   logic              bist_done;
   logic              bist_pass;
   logic [TRACKS-1:0] bist_fail;
+  logic              bist_tap_up;
+  logic              bist_tap_linked;
+  logic              bist_core_up;
+  logic              bist_core_linked;
 
   bist_sequencer u_bist (
     .clk_core         (clk_core),
@@ -234,6 +238,10 @@ module acq_control
     .packet_start     (packet_bist_start),
     .tap_request      (tap_request),
     .tap_acknowledge  (tap_acknowledge),
+    .tap_up           (bist_tap_up),
+    .tap_linked       (bist_tap_linked),
+    .core_up          (bist_core_up),
+    .core_linked      (bist_core_linked),
     .bist_request     (bist_request),
     .bist_grant       (bist_grant),
     .sync_block       (sync_block),
@@ -257,6 +265,10 @@ module acq_control
     .test_tdo          (test_tdo),
     .start_request     (tap_request),
     .start_acknowledge (tap_acknowledge),
+    .core_up           (bist_core_up),
+    .core_linked       (bist_core_linked),
+    .tap_up            (bist_tap_up),
+    .tap_linked        (bist_tap_linked),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
     .bist_fail         (bist_fail)

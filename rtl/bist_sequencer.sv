@@ -9,6 +9,10 @@ module bist_sequencer
   input  logic              packet_start,
   input  logic              tap_request,
   output logic              tap_acknowledge,
+  input  logic              tap_up,
+  input  logic              tap_linked,
+  output logic              core_up,
+  output logic              core_linked,
 
   // datapath handshake
   output logic              bist_request,
@@ -62,6 +66,17 @@ module bist_sequencer
   end
 
   assign tap_start = tap_request_seen & !tap_acknowledge;
+
+  // the core's side of the TAP's link, whose up flag falls with every core reset
+  crossing_guard u_tap_link (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .peer_up     (tap_up),
+    .peer_linked (tap_linked),
+    .up          (core_up),
+    .linked      (core_linked),
+    .active      ()
+  );
   assign start = packet_start | tap_start;
 
   // sequence

@@ -116,7 +116,7 @@ module packet_parser (
           read_address <= word_data[11:0];
           step <= RESPONSE_HEADER;
         end
-      end else if (take) begin
+      end else if (take && state != HUNT) begin
         state <= HEADER;
       end
 

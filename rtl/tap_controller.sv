@@ -12,6 +12,12 @@ module tap_controller
   output logic              start_request,
   input  logic              start_acknowledge,
 
+  // core link, which falls with every core reset
+  input  logic              core_up,
+  input  logic              core_linked,
+  output logic              tap_up,
+  output logic              tap_linked,
+
   // BIST status from the core
   input  logic              bist_busy,
   input  logic              bist_done,
@@ -58,6 +64,9 @@ module tap_controller
   logic [TRACKS-1:0] fail_held;
   logic              start_pending;
   logic              acknowledge_seen;
+  logic              start_update;
+  logic              request_open;
+  logic              core_active;
 
   // TRST, released through its own synchronizer
   reset_sync u_reset (
@@ -207,17 +216,37 @@ module tap_controller
     .data_out (acknowledge_seen)
   );
 
+  // The acknowledge alone can miss a short core reset, so the core link has a guard of its own, whose
+  // handshake keeps the core's up flag low until this side has seen it fall.
+  crossing_guard u_core_link (
+    .clk         (clk_tap),
+    .rst_n       (rst_n),
+    .peer_up     (core_up),
+    .peer_linked (core_linked),
+    .up          (tap_up),
+    .linked      (tap_linked),
+    .active      (core_active)
+  );
+
+  assign start_update = state == UPDATE_DR && instruction == IR_BIST_CTRL && data_shift[0];
+  assign request_open = start_request | acknowledge_seen;
+
+  // A start leaves at the update edge unless a request is open, and then waits here for the answer.
+  // While the core link is down every start, waiting or requested, is dropped.
   always_ff @(posedge clk_tap or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       start_request <= 1'b0;
+    end else if (!core_active) begin
+      start_pending <= 1'b0;
+      start_request <= 1'b0;
     end else begin
-      if (state == UPDATE_DR && instruction == IR_BIST_CTRL && data_shift[0]) begin
+      if (start_update && (request_open || start_pending)) begin
         start_pending <= 1'b1;
-      end else if (start_pending && !start_request && !acknowledge_seen) begin
+      end else if (start_pending && !request_open) begin
         start_pending <= 1'b0;
       end
-      if (start_pending && !start_request && !acknowledge_seen) begin
+      if ((start_update || start_pending) && !request_open) begin
         start_request <= 1'b1;
       end else if (start_request && acknowledge_seen) begin
         start_request <= 1'b0;
@@ -256,5 +285,6 @@ module tap_controller
   end
 
   request_after_release: assert property (@(posedge clk_tap) disable iff (!rst_n) $rose(start_request) |-> $past(!acknowledge_seen));
+  request_needs_core: assert property (@(posedge clk_tap) disable iff (!rst_n) $rose(start_request) |-> $past(core_active));
 
 endmodule
