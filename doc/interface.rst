@@ -170,8 +170,13 @@ Clocks, resets and modes
      - 1
      - memory BIST at the core clock, started by packet or TAP
 
+``test_mbist`` may change only while ``acq_busy`` and ``bist_busy`` are low,
+because ``A_BIST_EN`` follows it one cycle later and a capture or replay
+access could then fall beside the change.
+
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. The core domain leaves reset at the second
+synchronizer in its own domain. A reset pin must stay low for at least one
+period of its own domain's clock. The core domain leaves reset at the second
 rising ``clk_core`` edge after ``rst_core_n`` rises, so ``fe_sync`` is first
 accepted in the cycle before the third edge. The partitions take the top's
 synchronized core reset. With ``test_mode`` high the synchronizers are
@@ -236,7 +241,8 @@ another domain's reset pin.
        ``trk_load`` go to zero. The shadow and working configuration return
        to their defaults, committed. A BIST run stops and its status is
        cleared, and a BIST start from the TAP that the core has not yet
-       answered is dropped. ``pkt_rx_ready`` and ``pkt_tx_valid`` go low at
+       answered is dropped, as is one made until the TAP's link to the
+       core has reopened. ``pkt_rx_ready`` and ``pkt_tx_valid`` go low at
        once and stay low until the link has reopened after the core has left
        reset. Both FIFOs are emptied, so a packet cut on either direction is
        lost whole.
@@ -264,10 +270,15 @@ The packet words cross in two asynchronous FIFOs of eight 16-bit words, one
 for each direction, with Gray-coded pointers passed through two-stage
 synchronizers. The parser, the configuration and the response logic are in
 the core domain. A start from the TAP reaches the core through a four-phase
-request and acknowledge on synchronizers, and the BIST status reaches the TAP
-as described under Test access port. Every crossing path is constrained to a
+request and acknowledge on synchronizers, beside a pair of ``up`` and
+``linked`` flags on each side kept as on the packet link, and the BIST
+status reaches the TAP as described under Test access port. Every crossing
+path is constrained to a
 maximum delay of one period of the faster of its two clocks, which also
-bounds the skew between the bits of one pointer.
+bounds the skew between the bits of one pointer. The cycle counts given for a
+crossing assume that a synchronizer takes a changed input at the first edge
+after the change, as a simulation without delays does. In silicon a change
+just before an edge can be taken one edge later.
 
 Each side of the packet link keeps an ``up`` flag and a ``linked`` flag,
 and sees the other side's flags through synchronizers. A side's ``linked``
@@ -278,8 +289,12 @@ which either condition fails. Its ``linked`` flag falls in that same cycle.
 Both flags are cleared by the side's own reset. A side that leaves reset
 raises ``up`` only after it has seen the other side's ``linked`` flag low,
 so it never pairs its cleared pointers with stale ones, and because its own
-flags stay low until the other side has reacted, a reset pulse of any length
-is seen.
+flags stay low until the other side has reacted, a reset pulse of any
+allowed length is seen. After a reset of one domain or of both, the link
+reopens within 7 rising ``clk_pkt`` edges after the last reset pin rises, at
+the ``func`` periods of either speed grade. ``pkt_rx_ready`` then rises at
+one of those edges, so a word that the controller offers is taken by the
+8th.
 
 A side in reset clears its pointer asynchronously, so the other side's
 synchronizers can catch a mixture of old and new pointer bits. The running
@@ -572,7 +587,9 @@ packet is dropped whole.
 
 A payload word where a header is expected is discarded and sets
 ``framing_error``. A header where a payload word is expected drops the
-packet in progress, sets ``framing_error`` and starts the new packet. After
+packet in progress, sets ``framing_error`` and starts the new packet. That
+header sets the flag in the cycle in which it is taken, so a CLEAR header
+that cuts a packet leaves ``framing_error`` set. After
 a reset of either domain the parser is hunting, and payload words before the
 first header are discarded without setting ``framing_error``. Commands are
 carried out in the order received, and responses leave in the order of their
@@ -586,9 +603,13 @@ one sample of the register, taken two ``clk_core`` cycles after the READ
 header. With both clocks at their ``func`` periods, no other command queued
 and ``pkt_tx_ready`` high, the response header can first be taken at the
 11th or 12th rising ``clk_pkt`` edge after the edge that takes the READ
-header, as the phase between the clocks varies. The parser takes at most
-one word each ``clk_core`` cycle, and a READ holds it for four further
-cycles.
+header, as the phase between the clocks varies. In the 175 MHz speed grade,
+with ``clk_core`` at 5.714 ns, it is the 10th or 11th. The parser takes at
+most one word each ``clk_core`` cycle, and a READ holds it for four further
+cycles. When no word is queued ahead of it, no earlier READ is still being
+answered and, for a RATE or PATTERN payload, no copy is pending, a command is
+carried out at the 7th rising ``clk_core`` edge after the ``clk_pkt`` edge
+that transfers its last word.
 
 .. list-table:: Registers (READ addresses)
    :header-rows: 1
@@ -712,8 +733,15 @@ BYPASS, a 0. Data and instructions are taken at the rising edge of
 IDCODE. ``test_tdo`` is low outside Shift-IR and Shift-DR, since the port
 has no high-impedance state.
 
-A BIST start from BIST_CTRL waits in the TAP until the core has answered
-the previous request, and several starts made while one waits give one run.
+A BIST start from BIST_CTRL leaves the TAP as a request at the rising edge
+of ``clk_tap`` that leaves Update-DR, so it needs no further edge and is taken
+while ``clk_tap`` is stopped in Run-Test/Idle. A start made while a request
+is still open waits in the TAP until the core has answered that request, and
+several starts made while one waits give one run. The TAP sees every core
+reset through ``up`` and ``linked`` flags of its own and of the core, kept as
+on the packet link (Crossings). From a core reset until that link has
+reopened, every start from the TAP is dropped, whether it waits, has been
+requested or is made in that time.
 ``bist_busy`` and ``bist_done`` reach the TAP through synchronizers, two to
 three ``clk_tap`` cycles late. The fail flags are taken into the TAP once,
 in the cycle in which the synchronized ``bist_done`` first shows high, since
@@ -744,6 +772,10 @@ Requests that meet
      - ``committed`` is clear, so the working set is kept.
    * - BIST start during capture or replay
      - Acquisition aborted, no load, ``aborted`` set; BIST runs.
+   * - BIST start during a working-set copy
+     - Acquisition aborted, no load, ``aborted`` set, and BIST runs. The copy
+       completes, and the next acquisition uses the copied set unless shadow
+       writes have been committed since.
    * - BIST start during the tail
      - BIST waits for the load, then runs.
    * - BIST start by packet and TAP together, or during BIST
