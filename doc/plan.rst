@@ -586,8 +586,14 @@ ahead of its read flops. The target is 0.6 ns (``SRAM_CLOCK_LEAD``): it
 covers the variation between the two clock branches and leaves the BIST and
 functional input paths, whose setup at the SRAM is at most 0.46 ns, to
 repair. The tree builder places the SRAMs' clock pins like any sink; after
-the tree each pin is moved up its own branch to the first net that arrives
-the lead before the earliest read flop.
+the tree each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are moved together up
+their own branch to the first net that arrives the lead before the earliest
+read flop. The macro clocks its array from ``A_BIST_CLK`` while
+``A_BIST_EN`` is high, and its timing view gives ``A_DOUT`` an arc from
+``A_CLK`` alone, so a BIST read is timed as launched only while both pins
+share one net (``check-bist-read-group-175`` and ``-engine-175``). In the
+150 MHz partition the leaves already arrive 0.25 ns before the read flops,
+more than its 0.2 ns lead, so neither pin moves there.
 
 The top's CORDIC and rate fit sit behind clock gates that hang on leaves of
 the main tree and drive trees of their own, which clocked their registers

@@ -35,11 +35,18 @@ proc pin_name {iterm} {
 # its inputs need about 0.9 ns of hold at the slow corner. Both gain when the SRAM is clocked ahead of
 # those flops, so its clock pin is moved up its own branch of the tree, through buffers or pairs of
 # inverters, to the lowest net that arrives at least the lead before the earliest read flop.
+# The macro clocks its array from A_BIST_CLK while A_BIST_EN is high and from A_CLK otherwise, yet its Liberty
+# gives the read data an arc from A_CLK alone; both clock pins therefore move together, so that a BIST read is
+# launched where every timer launches it.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   set clock_pin [$inst findITerm A_CLK]
+  set bist_clock_pin [$inst findITerm A_BIST_CLK]
+  if {$bist_clock_pin eq "NULL" || [$bist_clock_pin getNet] ne [$clock_pin getNet]} {
+    error "sram_clock: A_BIST_CLK of [$inst getName] is not on A_CLK's net"
+  }
   set readers {}
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -83,9 +90,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {$chosen ne [$clock_pin getNet]} {
-    $clock_pin disconnect
-    $clock_pin connect $chosen
+    foreach pin [list $clock_pin $bist_clock_pin] {
+      $pin disconnect
+      $pin connect $chosen
+    }
   }
-  puts [format "sram_clock: %s on %s, %.3f ns before, %.3f ns at the net now; read flops from %.3f ns" \
+  puts [format "sram_clock: %s A_CLK and A_BIST_CLK on %s, %.3f ns before, %.3f ns at the net now; read flops from %.3f ns" \
     [$inst getName] [$chosen getName] $before $arrival $earliest]
 }
