@@ -9,8 +9,8 @@ LEVELS := acq_group acq_group_175
 GROUP_RTL ?= $(RTL_DIR)/acq_pkg.sv $(RTL_DIR)/group_pkg.sv $(RTL_DIR)/acq_group.sv
 RTL_FILES = $(wildcard $(RTL_DIR)/*.sv)
 
-# the top's synthesis and layout targets (engine-synth, engine-floorplan, engine-place), and release 1.1's ECO
-# on the top's routed database (eco-source, eco-synth, engine-eco), ahead of the rules that name their files
+# the top's synthesis and layout targets (engine-synth, engine-floorplan, engine-place), and the patched copy of
+# the sources that the top and the speed grade are built from (eco-source), ahead of the rules that name their files
 -include flow/acq_engine/engine.mk
 -include eco/eco.mk
 
@@ -36,13 +36,13 @@ group-synth: $(BUILD)/acq_group/synth/acq_group.v
 
 # continuous integration: every step runs, and the last line counts them
 # Steps run one at a time, so the sign-off jobs and the flow's threads stay within a share of the machine.
-CI_STEPS ?= function-group function-engine function-engine-eco group-final group-check check-flow-group early-group \
-  equiv-group engine-final engine-check check-flow-engine early-engine engine-eco check-flow-eco frozen-eco equiv-engine \
-  check-xprop check-scan-group-final check-scan-engine-final check-bist-final
+CI_STEPS ?= function-group function-engine group-final group-check check-flow-group early-group \
+  equiv-group engine-final engine-check check-flow-engine early-engine frozen-engine equiv-engine \
+  check-xprop check-scan-group-final check-scan-engine-final check-bist-final check-bist-read-group check-bist-read-engine
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-steps function-group function-engine function-engine-eco early-group early-engine engine-check check-flow-group check-flow-engine \
+.PHONY: ci ci-steps function-group function-engine early-group early-engine engine-check check-flow-group check-flow-engine \
   equiv-group equiv-engine
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -53,18 +53,20 @@ ci-steps:
 function-group:
 	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_group
 
-function-engine:
+# the top's RTL and bench are the patched copy's
+function-engine: eco-source
 	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_engine
-
-# release 1.1's RTL and bench, the patched copy
-function-engine-eco: eco-source
-	signoff run signoff/acq_engine_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_engine_eco
 
 early-group: $(BUILD)/acq_group/placed.def
 	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/early_group
 
-early-engine:
+early-engine: eco-source
 	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_RESULTS)/3_place.def --out $(BUILD)/signoff/early_engine
+
+# sign-off's comparison of the top's ports, pins and outline with release 1.1's, alone
+.PHONY: frozen-engine
+frozen-engine: release-1-1-reference
+	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) --only frozen --out $(BUILD)/signoff/frozen_engine
 
 # the top's placed DEF against its floorplan and scan targets
 engine-check:
@@ -102,9 +104,9 @@ equiv-group: $(BUILD)/verif/netlist/acq_group_6_final.v
 	  SOURCES="$(GROUP_RTL)" RTL_DIR=$(RTL_DIR) LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" CLOCKS=clk_core \
 	  SCAN_EN=test_scan_en SCAN_OUT=test_scan_out BUDGET=$(EQUIV_BUDGET) THREADS=$(EQUIV_THREADS) $(EQUIV_CMD)
 
-# the top's final netlist is release 1.1's, so it is compared with the patched RTL
-equiv-engine: $(BUILD)/verif/netlist/acq_engine_6_final.v $(ECO_SYNTH_NETLIST)
-	TOP=acq_engine WORK=$(BUILD)/equiv/acq_engine NETLIST=$< STAGES=$(ECO)/synth/stages \
+# the top's final netlist is compared with the patched RTL that it is synthesized from
+equiv-engine: $(BUILD)/verif/netlist/acq_engine_6_final.v $(ENGINE_SYNTH_NETLIST)
+	TOP=acq_engine WORK=$(BUILD)/equiv/acq_engine NETLIST=$< STAGES=$(dir $(ENGINE_SYNTH_NETLIST))run/stages \
 	  SOURCES="$(addprefix $(ECO_SOURCE)/rtl/,acq_pkg.sv group_pkg.sv acq_engine.sv)" RTL_DIR=$(ECO_SOURCE)/rtl \
 	  LIBS="$(STDCELL_SLOW_LIB)" BLACKBOXES=acq_group \
 	  CLOCKS="clk_core clk_pkt clk_tap" SCAN_EN=test_scan_en SCAN_OUT=test_scan_out BUDGET=$(EQUIV_BUDGET) \
@@ -250,11 +252,6 @@ $(VERIF)/netlist/acq_engine_%.v: $(ENGINE_DB_DIR)/%.odb scripts/write_netlist.tc
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
 
-# the top's final netlist is release 1.1's, from the ECO's database
-$(VERIF)/netlist/acq_engine_6_final.v: $(ECO_RESULTS)/6_final.odb scripts/write_netlist.tcl
-	mkdir -p $(dir $@)
-	ODB=$< NETLIST=$@ $(PNR_CMD) scripts/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
-
 check-xprop:
 	PDK_ROOT=$(PDK_ROOT) SIM="$(SIM_CMD)" scripts/check_xprop.sh
 
@@ -278,15 +275,14 @@ GROUP_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_group
 SIGNOFF_RECORD ?=
 # SIGNOFF_RELEASE=--release judges both levels by the release bars, with nothing open
 SIGNOFF_RELEASE ?=
-# the top is signed off as release 1.1, whose configuration freezes release 1.0's layout
-ENGINE_SIGNOFF_CONFIG ?= signoff/acq_engine_eco.toml
-ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine_eco
+ENGINE_SIGNOFF_CONFIG ?= signoff/acq_engine.toml
+ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine
 # Both products' layouts come first, one after the other; then release 1.1's checks and the speed grade's run
 # side by side, each in its own lane (scripts/lanes.sh), the speed grade's steps from grade_175/.
-SIGNOFF_LAYOUT_STEPS ?= group-final engine-final engine-eco g175-group-final g175-engine-final
-SIGNOFF_STEPS ?= eco-synth check-eco-masks equiv-engine signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
-  check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing check-antenna-group \
-  check-antenna-engine handoff handoff-check
+SIGNOFF_LAYOUT_STEPS ?= group-final release-1-1-reference engine-final g175-group-final g175-engine-final
+SIGNOFF_STEPS ?= equiv-engine signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
+  check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing \
+  check-bist-read-group check-bist-read-engine check-antenna-group check-antenna-engine handoff handoff-check
 
 .PHONY: signoff signoff-run-group signoff-run-engine check-scan-group-final check-scan-engine-final check-bist-final \
   check-targets-group check-targets-engine check-flat-timing
@@ -329,7 +325,7 @@ check-targets-group:
 	  --skip-fill "TopMetal1=filled at the top" --skip-fill "TopMetal2=filled at the top"
 
 check-targets-engine:
-	$(PYTHON_EXE) scripts/check_targets.py --level engine --def $(ECO_FINAL)/acq_engine.def --gds $(ECO_FINAL)/acq_engine.gds \
+	$(PYTHON_EXE) scripts/check_targets.py --level engine --def $(ENGINE_FINAL)/acq_engine.def --gds $(ENGINE_FINAL)/acq_engine.gds \
 	  $(TARGETS_LEFS) --lef $(TARGETS_PARTITION_LEF) --density-rules $(DENSITY_RULES) --threads $(TARGETS_THREADS) --spares-used-out \
 	  --current VDD=$(ENGINE_SIGNOFF_OUT)/ir/VDD.current.csv --current VSS=$(ENGINE_SIGNOFF_OUT)/ir/VSS.current.csv \
 	  --current VDD=$(ENGINE_BUILD)/grid/current_VDD.csv --current VSS=$(ENGINE_BUILD)/grid/current_VSS.csv \
@@ -341,9 +337,24 @@ FLAT_TIMING_CMD ?= $(PNR_EXE) -threads 4 -exit
 check-flat-timing: $(VERIF)/netlist/acq_group_6_final.v $(VERIF)/netlist/acq_engine_6_final.v
 	FLAT_CMD="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/flat GROUP_SIGNOFF=$(GROUP_SIGNOFF_OUT) ENGINE_SIGNOFF=$(ENGINE_SIGNOFF_OUT) \
 	  GROUP_FLOW_NETLIST=$(word 1,$^) ENGINE_FLOW_NETLIST=$(word 2,$^) \
-	  GROUP_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef ENGINE_FLOW_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  GROUP_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef ENGINE_FLOW_SPEF=$(ENGINE_RESULTS)/6_final.spef \
 	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
 	  scripts/flat_timing.sh
+
+# SRAM reads launched from A_BIST_CLK beside those from A_CLK, at both levels
+.PHONY: check-bist-read-group check-bist-read-engine
+check-bist-read-group: $(VERIF)/netlist/acq_group_6_final.v
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/bist_read_group LEVEL=partition SDC=constraints/acq_group.sdc \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" SRAM_COUNT=4 \
+	  PARTITION_SIGNOFF=$(GROUP_SIGNOFF_OUT) PARTITION_FLOW_NETLIST=$< PARTITION_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef \
+	  scripts/bist_read_timing.sh
+
+check-bist-read-engine: $(VERIF)/netlist/acq_group_6_final.v $(VERIF)/netlist/acq_engine_6_final.v
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/bist_read_engine LEVEL=top SDC=$(ENGINE_SDC) \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" SRAM_COUNT=16 \
+	  PARTITION_SIGNOFF=$(GROUP_SIGNOFF_OUT) PARTITION_FLOW_NETLIST=$(word 1,$^) \
+	  PARTITION_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef TOP_SIGNOFF=$(ENGINE_SIGNOFF_OUT) \
+	  TOP_FLOW_NETLIST=$(word 2,$^) TOP_FLOW_SPEF=$(ENGINE_RESULTS)/6_final.spef scripts/bist_read_timing.sh
 
 # the kit's antenna deck made stricter on each level's final GDS: sign-off's antenna check does not see nets that
 # cross a partition's edge; about half an hour for the top
@@ -353,7 +364,7 @@ check-antenna-group:
 	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(GROUP_FINAL)/acq_group.gds acq_group $(BUILD)/antenna/acq_group $(ANTENNA_THREADS)
 
 check-antenna-engine:
-	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(ECO_FINAL)/acq_engine.gds acq_engine \
+	PDK_ROOT=$(PDK_ROOT) scripts/check_antenna_strict.sh $(ENGINE_FINAL)/acq_engine.gds acq_engine \
 	  $(BUILD)/antenna/acq_engine $(ANTENNA_THREADS)
 
 # release 2.0, the 175 MHz speed grade

@@ -7,16 +7,18 @@ G175_MODULES := $(wildcard $(PROJECT_ROOT)/grade_175/rtl/*.sv)
 G175_PERIOD := 5.714
 G175_DESIGN := $(G175)/design.json
 G175_GROUP_DESIGN := $(G175)/acq_group.json
-# the speed grade's bench: release 1.1's bench with the class and top in grade_175/tb, which add one run
-G175_BENCH_TOP := acq_engine_175_tb
-G175_BENCH_FILES := grade_175/tb/acq_bench_175_pkg.sv grade_175/tb/acq_engine_175_tb.sv
-G175_BENCH_RUNS := +test=reset_pulse_copy
+# the speed grade's bench: release 1.1's bench with the class and top in grade_175/tb, which add one run, and
+# the runs at the TAP and packet ports (tb_ports) on that class
+G175_BENCH_TOP := acq_engine_175_ports_tb
+G175_BENCH_FILES := grade_175/tb/acq_bench_175_pkg.sv grade_175/tb/acq_engine_175_tb.sv tb_ports/acq_bench_ports_pkg.sv \
+  tb_ports/acq_engine_175_ports_tb.sv
+G175_BENCH_RUNS := +test=reset_pulse_copy $(ECO_BENCH_RUNS)
 
 # the copy, and the design descriptions of both levels; the bench files must be release 1.1's, byte for byte
 .PHONY: g175-source
 g175-source: $(G175_DESIGN)
 
-$(G175_DESIGN) $(G175_GROUP_DESIGN) &: $(ECO)/design.json $(G175_MODULES) designs/acq_group.json grade_175/design_json.py $(G175_BENCH_FILES)
+$(G175)/source.stamp: $(ECO)/source.stamp $(G175_MODULES)
 	rm -rf $(G175_SOURCE)
 	mkdir -p $(G175_SOURCE)
 	cp -r $(ECO_SOURCE)/. $(G175_SOURCE)/
@@ -24,6 +26,9 @@ $(G175_DESIGN) $(G175_GROUP_DESIGN) &: $(ECO)/design.json $(G175_MODULES) design
 	cd $(ECO_SOURCE) && find tb model -type f | sort | xargs sha256sum > $(G175)/bench.sha256
 	cd $(G175_SOURCE) && sha256sum --quiet -c $(G175)/bench.sha256
 	@echo "bench files equal to release 1.1's: $$(wc -l < $(G175)/bench.sha256)"
+	touch $@
+
+$(G175_DESIGN) $(G175_GROUP_DESIGN) &: $(G175)/source.stamp designs/acq_group.json grade_175/design_json.py $(G175_BENCH_FILES)
 	python3 grade_175/design_json.py --top $(G175_SOURCE)/design.json --partition designs/acq_group.json \
 	  --prefix $(patsubst $(PROJECT_ROOT)/%,%,$(G175_SOURCE)) --period $(G175_PERIOD) --bench-top $(G175_BENCH_TOP) \
 	  $(addprefix --bench-file ,$(G175_BENCH_FILES)) $(addprefix --bench-run ,$(G175_BENCH_RUNS)) \
@@ -39,7 +44,7 @@ G175_ENGINE_SDC := $(PROJECT_ROOT)/constraints/acq_engine_175.sdc
 g175-synth: g175-group-synth g175-engine-synth
 g175-group-synth: $(G175_GROUP_NETLIST)
 
-$(G175_GROUP_NETLIST): $(G175_DESIGN) constraints/acq_group_175.sdc tools/synth.tcl tools/tools.mk
+$(G175_GROUP_NETLIST): $(G175)/source.stamp constraints/acq_group_175.sdc tools/synth.tcl tools/tools.mk
 	mkdir -p $(dir $@)run
 	RTL_DIR=$(G175_SOURCE)/rtl RESETS=rst_core_n $(SYNTH_CMD) acq_group $(dir $@)run constraints/acq_group_175.sdc $(G175_GROUP_RTL) \
 	  > $(dir $@)run/synth.log 2>&1 || (tail -20 $(dir $@)run/synth.log; exit 1)
@@ -117,7 +122,7 @@ G175_ENGINE_VARS = ENGINE_BUILD=$(G175_ENGINE_BUILD) ENGINE_CONFIG=$(PROJECT_ROO
 
 g175-engine-synth: $(G175_ENGINE_NETLIST)
 
-$(G175_ENGINE_NETLIST): $(G175_DESIGN) $(G175_ENGINE_SDC) tools/synth.tcl tools/tools.mk
+$(G175_ENGINE_NETLIST): $(G175)/source.stamp $(G175_ENGINE_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(dir $@)run
 	RTL_DIR=$(G175_SOURCE)/rtl RESETS="rst_core_n rst_pkt_n rst_tap_n" BLACKBOXES=acq_group \
 	  $(SYNTH_CMD) acq_engine $(dir $@)run $(G175_ENGINE_SDC) $(G175_ENGINE_RTL) > $(dir $@)run/synth.log 2>&1 \

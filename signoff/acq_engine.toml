@@ -1,5 +1,6 @@
 include = ["signoff/acq_engine.limits.toml", "flow/acq_engine/power_sources.toml"]
-design = "design.json"
+# the 150 MHz product's top: release 1.0's RTL with release 1.1's test-mode hold, in the copy that make builds
+design = "build/eco/design.json"
 
 # the partition's views and layout; -D points them at another copy
 [vars]
@@ -10,6 +11,13 @@ partition_layout = "build/acq_group/final/acq_group.gds"
 synth = "build/acq_engine/synth/acq_engine.v"
 def = "build/acq_engine/final/acq_engine.def"
 gds = "build/acq_engine/final/acq_engine.gds"
+
+# Drops into release 1.1's place: its ports, pins, their order and the outline, from release 1.1's final DEF,
+# which make release-1-1-reference rebuilds at that release's commit. The layout inside is new.
+[frozen]
+start = "build/release_1_1/acq_engine.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 150 MHz product keeps release 1.1's place on the chip"
 
 [[mode]]
 name = "func"
@@ -76,6 +84,12 @@ to = ["u_control.u_receive_fifo.stage_data", "u_control.u_transmit_fifo.stage_da
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, and is held two cycles before it is offered"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_tap.u_core_link.up", "u_control.u_tap.u_core_link.linked", "u_control.u_bist.u_tap_link.up", "u_control.u_bist.u_tap_link.linked"]
+to = ["u_control.u_tap.u_core_link.u_peer_*.stage1", "u_control.u_bist.u_tap_link.u_peer_*.stage1"]
+reason = "the TAP's and the core's up and linked flags of the BIST start's crossing, seen by the other side through two-stage synchronizers, so that the TAP sees every core reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_control.u_bist.bist_fail"]
 to = ["u_control.u_tap.fail_held"]
@@ -93,8 +107,9 @@ from = ["test_scan_in"]
 to = ["u_group*.test_scan_in"]
 reason = "scan data, which a partition's flops take only while test_scan_en is high; func and mbist hold it low, and shift runs one clock"
 
+# the same fault, in the patched copy that this configuration's bench reads
 [[fault]]
-patch = "tests/faults/sram_stuck_bit.patch"
+patch = "tests/faults/sram_stuck_bit_eco.patch"
 fails = "bench"
 
 # clocks and resets take the same driver as the other inputs; they carry no budget

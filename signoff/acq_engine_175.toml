@@ -15,7 +15,7 @@ gds = "build/acq_engine_175/final/acq_engine.gds"
 # Drops into the 150 MHz part's place: ports, pins, their order and the outline are release 1.1's top's. The
 # layout inside is new.
 [frozen]
-start = "build/acq_engine/eco/acq_engine.def"
+start = "build/acq_engine/final/acq_engine.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 175 MHz speed grade takes the 150 MHz part's place on the chip"
 
@@ -82,6 +82,12 @@ scheme = "qualified"
 from = ["u_control.u_receive_fifo.memory", "u_control.u_transmit_fifo.memory"]
 to = ["u_control.u_receive_fifo.stage_data", "u_control.u_transmit_fifo.stage_data"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, and is held two cycles before it is offered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_tap.u_core_link.up", "u_control.u_tap.u_core_link.linked", "u_control.u_bist.u_tap_link.up", "u_control.u_bist.u_tap_link.linked"]
+to = ["u_control.u_tap.u_core_link.u_peer_*.stage1", "u_control.u_bist.u_tap_link.u_peer_*.stage1"]
+reason = "the TAP's and the core's up and linked flags of the BIST start's crossing, seen by the other side through two-stage synchronizers, so that the TAP sees every core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -14,8 +14,11 @@ PARTITION_SLOW_LIB ?= $(PARTITION_RESULTS)/acq_group_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_RESULTS)/acq_group_fast.lib
 PARTITION_TYP_LIB ?= $(wildcard $(PARTITION_RESULTS)/acq_group_typ.lib)
 
-# synthesis of the top, with the partitions as black boxes; other modules come from the RTL folder
-ENGINE_RTL ?= $(PROJECT_ROOT)/rtl/acq_pkg.sv $(PROJECT_ROOT)/rtl/group_pkg.sv $(PROJECT_ROOT)/rtl/acq_engine.sv
+# synthesis of the top, with the partitions as black boxes, from the patched copy (eco-source); other modules
+# come from the copy's RTL folder
+ENGINE_SOURCE ?= $(PROJECT_ROOT)/build/eco/src
+ENGINE_SOURCE_STAMP ?= $(PROJECT_ROOT)/build/eco/source.stamp
+ENGINE_RTL ?= $(addprefix $(ENGINE_SOURCE)/rtl/,acq_pkg.sv group_pkg.sv acq_engine.sv)
 ENGINE_SDC ?= $(PROJECT_ROOT)/constraints/acq_engine.sdc
 ENGINE_SYNTH_NETLIST = $(ENGINE_BUILD)/synth/acq_engine.v
 ENGINE_NETLIST ?= $(ENGINE_SYNTH_NETLIST)
@@ -38,11 +41,13 @@ ENGINE_VIEW_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PARTITIO
 
 engine-synth: $(ENGINE_SYNTH_NETLIST)
 
-$(ENGINE_SYNTH_NETLIST): $(wildcard $(PROJECT_ROOT)/rtl/*.sv) $(ENGINE_SDC)
-	mkdir -p $(dir $@)
-	RTL_DIR=$(PROJECT_ROOT)/rtl RESETS="rst_core_n rst_pkt_n rst_tap_n" BLACKBOXES=acq_group \
-	  $(SYNTH_CMD) acq_engine $(dir $@) $(ENGINE_SDC) $(ENGINE_RTL) > $(dir $@)synth.log 2>&1 \
-	  || (tail -20 $(dir $@)synth.log; exit 1)
+$(ENGINE_SYNTH_NETLIST): $(ENGINE_SOURCE_STAMP) $(ENGINE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(dir $@)run
+	RTL_DIR=$(ENGINE_SOURCE)/rtl RESETS="rst_core_n rst_pkt_n rst_tap_n" BLACKBOXES=acq_group \
+	  $(SYNTH_CMD) acq_engine $(dir $@)run $(ENGINE_SDC) $(ENGINE_RTL) > $(dir $@)run/synth.log 2>&1 \
+	  || (tail -20 $(dir $@)run/synth.log; exit 1)
+	cmp -s $(dir $@)run/acq_engine.v $@ || cp $(dir $@)run/acq_engine.v $@
+	touch $@
 
 # The flow starts from the netlist and constraints as given, and -o keeps it from synthesizing again. A new netlist,
 # constraint, partition view or hook removes the database of the first stage that reads it, and the flow's own

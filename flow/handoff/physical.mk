@@ -1,8 +1,8 @@
 # The rules read the final files of both levels and never call a layout target, so that a hand-off rebuilds
 # nothing of the layout. Those files come from group-final and engine-final, and make stops where one is missing.
-HANDOFF_ENGINE_ODB := $(ECO_RESULTS)/6_final.odb
-HANDOFF_ENGINE_DEF := $(ECO_FINAL)/acq_engine.def
-HANDOFF_ENGINE_GDS := $(ECO_FINAL)/acq_engine.gds
+HANDOFF_ENGINE_ODB := $(ENGINE_RESULTS)/6_final.odb
+HANDOFF_ENGINE_DEF := $(ENGINE_FINAL)/acq_engine.def
+HANDOFF_ENGINE_GDS := $(ENGINE_FINAL)/acq_engine.gds
 HANDOFF_GROUP_DEF := $(BUILD)/acq_group/final/acq_group.def
 HANDOFF_NETLISTS := $(BUILD)/verif/netlist
 HANDOFF_SOURCES := flow/acq_engine/power_sources.toml

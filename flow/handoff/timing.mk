@@ -4,7 +4,7 @@ HANDOFF_TIMING_PNR = $(PNR_EXE) -threads $(HANDOFF_TIMING_THREADS) -exit
 HANDOFF_TIMING_STA = $(STA_CMD) -threads $(HANDOFF_TIMING_THREADS)
 HANDOFF_TIMING_MODES := func shift mbist
 HANDOFF_TIMING_CORNERS := slow typ fast
-HANDOFF_TIMING_ENGINE_RESULTS := $(ECO_RESULTS)
+HANDOFF_TIMING_ENGINE_RESULTS := $(ENGINE_RESULTS)
 HANDOFF_TIMING_GROUP_RESULTS := $(BUILD)/acq_group/results/ihp-sg13g2/acq_group/base
 HANDOFF_TIMING_NETLISTS := $(HANDOFF_NETLISTS)/acq_engine_6_final.v $(HANDOFF_NETLISTS)/acq_group_6_final.v
 HANDOFF_TIMING_PARTITION_LEF ?= $(PARTITION_LEF)
@@ -92,7 +92,7 @@ $(HANDOFF)/lib/acq_engine_%.lib: $(HANDOFF_TIMING_NETLISTS) $(HANDOFF)/spef/acq_
 # tables, which are interpolated between their index points: ports on long nets (scan inputs, 0.1 ns slew and
 # more) differed by up to 18 ps at fast, the others by under 6 ps. The func and mbist files must also give clk_core
 # the product's period, HANDOFF_TIMING_PERIOD.
-HANDOFF_TIMING_REFERENCE ?= $(BUILD)/signoff/acq_engine_eco/report.json
+HANDOFF_TIMING_REFERENCE ?= $(BUILD)/signoff/acq_engine/report.json
 # where set, the final DEF that the sign-off run must have read
 HANDOFF_TIMING_REFERENCE_LAYOUT ?=
 HANDOFF_TIMING_PORT_TOLERANCE ?= 0.025

@@ -62,8 +62,9 @@ fi
 
 # 2. release 1.1's eleven runs under both tops
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
-if [ ${#runs[@]} -ne 12 ]; then
-  fail "$design names ${#runs[@]} runs, not release 1.1's eleven and the new one"
+speed_name=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
+if [ ${#runs[@]} -lt 12 ] || [ "${runs[11]}" != "+test=reset_pulse_copy" ]; then
+  fail "$design names ${#runs[@]} runs, not release 1.1's eleven and then reset_pulse_copy"
 fi
 locked_runs=("${runs[@]:0:11}")
 SCRATCH=$SCRATCH/locked PERIOD=5.714 "$runner" --locked none "${locked_runs[@]}" > "$SCRATCH/locked.log" 2>&1
@@ -75,15 +76,15 @@ cat "$SCRATCH/locked.log" "$SCRATCH/speed.log"
 [ $speed_status -eq 0 ] || fail "release 1.1's runs under the speed grade's top did not all pass"
 for index in $(seq 1 ${#locked_runs[@]}); do
   a=$SCRATCH/locked/none/run_acq_engine_tb_$index.log
-  b=$SCRATCH/speed/none/run_acq_engine_175_tb_$index.log
+  b=$SCRATCH/speed/none/run_${speed_name}_$index.log
   if [ ! -f "$a" ] || [ ! -f "$b" ]; then
     fail "run ${locked_runs[$((index - 1))]}: a log is missing"
     continue
   fi
   grep -v '^- ' "$a" > "$a.lines"
   # a hierarchical path that the SRAM model prints (%m) starts with the top's module name
-  grep -v '^- ' "$b" | sed 's/^acq_engine_175_tb\./acq_engine_tb./' > "$b.lines"
-  renamed=$(grep -c '^acq_engine_175_tb\.' "$b")
+  grep -v '^- ' "$b" | sed "s/^$speed_name\./acq_engine_tb./" > "$b.lines"
+  renamed=$(grep -c "^$speed_name\." "$b")
   lines=$(wc -l < "$a.lines")
   if [ "$lines" -lt 2 ]; then
     fail "run ${locked_runs[$((index - 1))]}: $lines lines printed"
@@ -103,8 +104,8 @@ SCRATCH=$SCRATCH/monitor PERIOD=5.714 "$runner" --monitor "$monitor" none +test=
 monitor_status=$?
 cat "$SCRATCH/monitor.log"
 [ $monitor_status -eq 0 ] || fail "the new run or the workload failed under the copy monitor"
-pulse_log=$SCRATCH/monitor/none/run_acq_engine_175_tb_1.log
-workload_log=$SCRATCH/monitor/none/run_acq_engine_175_tb_2.log
+pulse_log=$SCRATCH/monitor/none/run_${speed_name}_1.log
+workload_log=$SCRATCH/monitor/none/run_${speed_name}_2.log
 if [ -f "$pulse_log" ] && [ -f "$workload_log" ]; then
   place=$(grep -E ' us reset pulse in cycle [0-9]+ of acquisition ' "$pulse_log")
   if [ "$(printf '%s\n' "$place" | grep -c .)" -ne 1 ]; then
@@ -142,7 +143,7 @@ else
 fi
 
 # 4. mutant 24 of the speed grade's RTL; the runner exits 1 on a bench failure, 2 where it cannot build or run
-SCRATCH=$SCRATCH/mutant PERIOD=5.714 "$runner" 24 > "$SCRATCH/mutant.log" 2>&1
+SCRATCH=$SCRATCH/mutant PERIOD=5.714 "$runner" 24 +test=reset_pulse_copy > "$SCRATCH/mutant.log" 2>&1
 mutant_status=$?
 cat "$SCRATCH/mutant.log"
 case $mutant_status in
@@ -153,10 +154,11 @@ esac
 
 # 5. release 1.1's patched RTL at both periods
 for period in 6.666 5.714; do
-  SCRATCH=$SCRATCH/release_1_1_$period PERIOD=$period "$runner" --rtl "$release_rtl" none > "$SCRATCH/release_1_1_$period.log" 2>&1
+  SCRATCH=$SCRATCH/release_1_1_$period PERIOD=$period "$runner" --rtl "$release_rtl" none +test=reset_pulse_copy \
+    > "$SCRATCH/release_1_1_$period.log" 2>&1
   status=$?
   cat "$SCRATCH/release_1_1_$period.log"
-  log=$SCRATCH/release_1_1_$period/none/run_acq_engine_175_tb_1.log
+  log=$SCRATCH/release_1_1_$period/none/run_${speed_name}_1.log
   if [ $status -eq 0 ] && grep -q "clk_core $period" "$log" 2>/dev/null; then
     echo "PASS the new run passes on release 1.1's RTL at $period ns"
   else

@@ -57,7 +57,6 @@ runs=("$@")
 [ ${#runs[@]} -gt 0 ] || runs=("${runs_default[@]}")
 [ ${#runs[@]} -gt 0 ] || { echo "FAIL no run named"; exit 2; }
 period=${PERIOD:-5.714}
-source_rtl=build/grade_175/src/rtl
 label=$mutant
 case $mutant in
   *:*) label=edit_$(echo "$mutant" | md5sum | cut -c1-8) ;;
