@@ -15,10 +15,11 @@ G175_ENGINE_NETLIST_FINAL := $(VERIF)/netlist/acq_engine_175_6_final.v
 G175_CI_STEPS ?= function-group-175 function-engine-175 group-check-175 check-flow-group-175 early-group-175 \
   equiv-group-175 engine-check-175 check-flow-engine-175 early-engine-175 equiv-engine-175 check-xprop-175 \
   check-scan-group-175 check-scan-engine-175 check-bist-175 check-bench-175 check-gate-enable-group-175 \
-  check-gate-enable-engine-175
+  check-gate-enable-engine-175 check-bist-read-group-175 check-bist-read-engine-175
 G175_SIGNOFF_STEPS ?= equiv-group-175 equiv-engine-175 signoff-run-group-175 signoff-run-engine-175 check-bist-starts-175 \
   check-xprop-175 check-scan-group-175 check-scan-engine-175 check-bist-175 check-targets-group-175 check-targets-engine-175 \
-  check-flat-timing-175 check-gate-enable-group-175 check-gate-enable-engine-175 check-drop-175 \
+  check-flat-timing-175 check-gate-enable-group-175 check-gate-enable-engine-175 check-bist-read-group-175 \
+  check-bist-read-engine-175 check-drop-175 \
   check-antenna-group-175 check-antenna-engine-175 handoff-175 handoff-check-175
 
 .PHONY: function-group-175 function-engine-175 early-group-175 early-engine-175 group-check-175 engine-check-175 \
@@ -156,6 +157,21 @@ check-gate-enable-engine-175: $(G175_GROUP_NETLIST_FINAL) $(G175_ENGINE_NETLIST_
 	  PARTITION_FLOW_NETLIST=$(word 1,$^) PARTITION_FLOW_SPEF=$(G175_GROUP_RESULTS)/6_final.spef \
 	  TOP_SIGNOFF=$(G175_ENGINE_SIGNOFF) TOP_FLOW_NETLIST=$(word 2,$^) TOP_FLOW_SPEF=$(G175_ENGINE_RESULTS)/6_final.spef \
 	  scripts/gate_enable_timing.sh
+
+# SRAM reads launched from A_BIST_CLK beside those from A_CLK, at both levels
+.PHONY: check-bist-read-group-175 check-bist-read-engine-175
+check-bist-read-group-175: $(G175_GROUP_NETLIST_FINAL)
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/bist_read_group_175 LEVEL=partition SDC=constraints/acq_group_175.sdc \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" SRAM_COUNT=4 \
+	  PARTITION_SIGNOFF=$(G175_GROUP_SIGNOFF) PARTITION_FLOW_NETLIST=$< \
+	  PARTITION_FLOW_SPEF=$(G175_GROUP_RESULTS)/6_final.spef scripts/bist_read_timing.sh
+
+check-bist-read-engine-175: $(G175_GROUP_NETLIST_FINAL) $(G175_ENGINE_NETLIST_FINAL)
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/bist_read_engine_175 LEVEL=top SDC=$(G175_ENGINE_SDC) \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" SRAM_COUNT=16 \
+	  PARTITION_SIGNOFF=$(G175_GROUP_SIGNOFF) PARTITION_FLOW_NETLIST=$(word 1,$^) \
+	  PARTITION_FLOW_SPEF=$(G175_GROUP_RESULTS)/6_final.spef TOP_SIGNOFF=$(G175_ENGINE_SIGNOFF) \
+	  TOP_FLOW_NETLIST=$(word 2,$^) TOP_FLOW_SPEF=$(G175_ENGINE_RESULTS)/6_final.spef scripts/bist_read_timing.sh
 
 # targets that sign-off does not measure, on the final DEF and GDS; the speed grade uses no spare cell
 check-targets-group-175:
