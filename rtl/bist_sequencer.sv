@@ -43,6 +43,7 @@ module bist_sequencer
   bist_state_t state;
   logic        tap_request_seen;
   logic        tap_start;
+  logic        tap_link_active;
   logic        start;
 
   // TAP start handshake
@@ -65,9 +66,8 @@ module bist_sequencer
     end
   end
 
-  assign tap_start = tap_request_seen & !tap_acknowledge;
-
-  // the core's side of the TAP's link, whose up flag falls with every core reset
+  // The core's side of the TAP's link, whose up flag falls with every core reset. A request that reaches the
+  // core before the TAP has seen the reset is not taken, since the link opens only after the TAP has dropped it.
   crossing_guard u_tap_link (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
@@ -75,8 +75,10 @@ module bist_sequencer
     .peer_linked (tap_linked),
     .up          (core_up),
     .linked      (core_linked),
-    .active      ()
+    .active      (tap_link_active)
   );
+
+  assign tap_start = tap_request_seen & !tap_acknowledge & tap_link_active;
   assign start = packet_start | tap_start;
 
   // sequence
