@@ -12,7 +12,8 @@ G175_GROUP_DESIGN := $(G175)/acq_group.json
 G175_BENCH_TOP := acq_engine_175_ports_tb
 G175_BENCH_FILES := grade_175/tb/acq_bench_175_pkg.sv grade_175/tb/acq_engine_175_tb.sv tb_ports/acq_bench_ports_pkg.sv \
   tb_ports/acq_engine_175_ports_tb.sv
-G175_BENCH_RUNS := +test=reset_pulse_copy $(ECO_BENCH_RUNS)
+# the bench takes twelve runs at most, so the port runs follow the speed grade's own run in its simulation
+G175_BENCH_RUN := +test=reset_pulse_copy +then_ports
 
 # the copy, and the design descriptions of both levels; the bench files must be release 1.1's, byte for byte
 .PHONY: g175-source
@@ -31,7 +32,7 @@ $(G175)/source.stamp: $(ECO)/source.stamp $(G175_MODULES)
 $(G175_DESIGN) $(G175_GROUP_DESIGN) &: $(G175)/source.stamp designs/acq_group.json grade_175/design_json.py $(G175_BENCH_FILES)
 	python3 grade_175/design_json.py --top $(G175_SOURCE)/design.json --partition designs/acq_group.json \
 	  --prefix $(patsubst $(PROJECT_ROOT)/%,%,$(G175_SOURCE)) --period $(G175_PERIOD) --bench-top $(G175_BENCH_TOP) \
-	  $(addprefix --bench-file ,$(G175_BENCH_FILES)) $(addprefix --bench-run ,$(G175_BENCH_RUNS)) \
+	  $(addprefix --bench-file ,$(G175_BENCH_FILES)) --bench-run "$(G175_BENCH_RUN)" \
 	  --out-top $(G175_DESIGN) --out-partition $(G175_GROUP_DESIGN)
 
 # synthesis of both levels from the copy

@@ -63,7 +63,7 @@ fi
 # 2. release 1.1's eleven runs under both tops
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 speed_name=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
-if [ ${#runs[@]} -lt 12 ] || [ "${runs[11]}" != "+test=reset_pulse_copy" ]; then
+if [ ${#runs[@]} -ne 12 ] || [[ "${runs[11]}" != "+test=reset_pulse_copy"* ]]; then
   fail "$design names ${#runs[@]} runs, not release 1.1's eleven and then reset_pulse_copy"
 fi
 locked_runs=("${runs[@]:0:11}")
