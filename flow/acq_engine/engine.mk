@@ -4,6 +4,8 @@ ENGINE_BUILD = $(PROJECT_ROOT)/build/acq_engine
 ENGINE_CONFIG = $(PROJECT_ROOT)/flow/acq_engine/config.mk
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/acq_engine/base
 ENGINE_IMAGES = $(PROJECT_ROOT)/doc/images
+# the table of the top's spare groups in the integration notes
+ENGINE_SPARE_TABLE ?= $(PROJECT_ROOT)/doc/spares.rst
 # the supply taps for sign-off, written by the floorplan
 ENGINE_POWER_SOURCES = $(PROJECT_ROOT)/flow/acq_engine/power_sources.toml
 
@@ -109,6 +111,7 @@ engine-final: engine-route
 	GDS_IN=$(ENGINE_RESULTS)/6_final.gds GDS_OUT=$(ENGINE_FINAL)/acq_engine.gds python3 $(PROJECT_ROOT)/flow/scripts/engine_activ_fill.py
 	LEFS="$(ENGINE_VIEW_LEFS)" DEF=$(ENGINE_FINAL)/acq_engine.def PNG=$(ENGINE_IMAGES)/acq_engine_routed.png HIDDEN_LAYERS="TopMetal2" WIDTH=800 \
 	  $(VIEW_CMD) $(PROJECT_ROOT)/flow/scripts/engine_image.tcl
+	python3 $(PROJECT_ROOT)/scripts/spare_table.py $(ENGINE_FINAL)/acq_engine.def $(ENGINE_SPARE_TABLE)
 
 # supply check on the placed top: current density against 70% of the technology LEF's limits, and static drop
 # fed from the taps. The partitions' views carry no power, so each draws its share of the planned 130 mA per
