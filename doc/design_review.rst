@@ -565,3 +565,60 @@ project's own (``runs/gate_reset_1.rst``).
        the new expressions, a packer gate's ``test_enable`` stuck at 1 (3
        and 11), which the check set aside by its rule, as scan mode,
        and the top's took none (``runs/gate_reset_1.rst``).
+
+.. list-table:: Both products, TAP and packet ports and BIST reads
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7-1
+     - medium
+     - A BIST start through BIST_CTRL with ``clk_tap`` stopped in
+       Run-Test/Idle after the update edge never started: the update edge
+       only marked the start, and the request left at the next ``clk_tap``
+       edge.
+     - The request leaves at the edge that leaves Update-DR when no request
+       is open. A start made while one is open still waits for the answer.
+     - ``test=ports`` (``tap_start_held_tck``), both products; it fails on
+       the earlier RTL at 6.666 and 5.714 ns.
+   * - R7-2
+     - high
+     - A TAP start that the core had not answered survived a core reset and
+       ran after it: with the reset held through the start, after a short
+       reset behind an open handshake, and in a few short resets after a
+       single start. The TAP learned of the reset only through an
+       acknowledge that a short pulse could hide.
+     - The TAP and the core each keep ``up`` and ``linked`` flags for the
+       BIST crossing, as on the packet link, so the TAP sees every core
+       reset. The TAP drops every start, waiting or requested, while that
+       link is down, and the core takes no TAP start until it has reopened.
+     - ``test=ports`` (``tap_start_core_reset``: held, short and long
+       resets, before and behind an open handshake, 61 tries), both
+       products; sign-off's ``crossings``. A first form, with the core side
+       unguarded, still ran a BIST after 4 of 8 short resets behind an open
+       handshake.
+   * - R7-3
+     - medium
+     - After a reset of either domain, the second payload word before any
+       header set ``framing_error``: a taken payload word moved the parser
+       out of its hunt state.
+     - The parser stays in its hunt state until a header comes.
+     - ``test=ports`` (``hunt_after_reset``: either reset, two and three
+       words, 20 tries), both products.
+   * - R7-4
+     - high
+     - In the speed grade's partition the clock hook moved each SRAM's
+       ``A_CLK`` 0.43 to 0.47 ns earlier and left ``A_BIST_CLK`` on the
+       leaf. The array is clocked from ``A_BIST_CLK`` in BIST, while every
+       timer launched the read from ``A_CLK``, so a BIST read was left
+       about 0.3 ns short at the slow corner with sign-off passing.
+     - Both clock pins move together. The 150 MHz partition moves neither
+       and is unchanged.
+     - ``make check-bist-read-group``, ``-engine``, ``-group-175`` and
+       ``-engine-175``: each SRAM's read from ``A_CLK`` and from
+       ``A_BIST_CLK`` in ``func`` and ``mbist`` at both corners; it fails
+       at -0.319 ns with one SRAM's ``A_BIST_CLK`` put back on a leaf.
