@@ -4,12 +4,12 @@ Integration notes
 ``acq_engine`` is delivered as one hard block for IHP SG13G2, timed at
 150 MHz at the slow corner (1.08 V, 125 C). It holds four instances of the
 partition ``acq_group`` with sixteen 256x32 SRAMs and the top's own logic.
-Release 1.1 is release 1.0 with one rule added, that ``test_mode`` holds
-``trk_load``, ``pkt_rx_ready`` and ``pkt_tx_valid`` low, made in metal on
-release 1.0's layout; it was signed off as a whole in run ``release_1_1``
-(``engine_eco_release_1``, SIGNOFF PASS by the release bars, with the
-partition's ``group_release_3``). Section Release 1.1 says what changed in
-each view. The chip sees a rectangle with signal
+Release 1.2 is the 150 MHz product: release 1.1's function, with
+``test_mode`` holding ``trk_load``, ``pkt_rx_ready`` and ``pkt_tx_valid``
+low, and three faults at the TAP and packet ports mended. Its top is laid
+out anew on release 1.1's floorplan, pins and outline, and its partition is
+release 1.0's file for file. Section Release 1.2 says what changed in each
+view. The chip sees a rectangle with signal
 pins on all four edges, a supply grid on TopMetal2 and every routing layer
 blocked over its area. What the ports carry is specified in the interface
 specification, section Top-level ports.
@@ -234,7 +234,9 @@ the port budgets count from. It was taken with the flow's extracted
 parasitics, one corner a session, in the func and shift modes, which give
 the same figures (run ``engine_clock_2``: ``scripts/clock_arrival.tcl`` on
 the final database of ``release_1_0``, whose layout ``release_1_0_2``
-rebuilt with the same DEF; release 1.1 keeps that tree). Sign-off
+rebuilt with the same DEF). Release 1.2's top has a tree of its own, built
+by the same flow; these figures were not taken again on it, and the
+hand-off constraints are written from release 1.2's layout. Sign-off
 drives each clock pin with ``sg13g2_buf_4``.
 
 Port budgets
@@ -615,44 +617,48 @@ tree state; the manifest's log lists any change there.
        (section Constraints) of the slack with the project's own
        constraints in the same timer
 
-Release 1.1
+Release 1.2
 ~~~~~~~~~~~
 
-Release 1.1 holds ``trk_load``, ``pkt_rx_ready`` and ``pkt_tx_valid`` low
-while ``test_mode`` is high (section Modes and test pins). It was made in
-metal on release 1.0's layout: the port's buffer now feeds a spare NAND
-with the inverted ``test_mode``, and a spare inverter drives the port net.
-The ports' pins, the outline, every cell and its place and the partition
-are release 1.0's. The views differ from release 1.0's as follows.
+Release 1.2 keeps release 1.1's hold of the three ports in test mode
+(section Modes and test pins) and changes three behaviours at the ports,
+which the interface specification gives:
+
+* A BIST start through the TAP's BIST_CTRL leaves the TAP at the rising
+  ``clk_tap`` edge that leaves Update-DR, so a tester may stop ``clk_tap``
+  in Run-Test/Idle right after it (section Test access port).
+* A core reset drops every BIST start from the TAP that the core has not
+  taken, and every start made until the TAP's link to the core has
+  reopened (sections Reset of one domain alone and Requests that meet).
+* After a reset of either domain the parser discards payload words until
+  a header comes, without setting ``framing_error`` (section Packets).
+
+Release 1.1 was made in metal on release 1.0's layout. The mended logic
+needs new flip-flops, so release 1.2's top is synthesized from the patched
+RTL and laid out again by the flow, on the same floorplan, with the same
+pins, pin order and outline (sign-off's comparison with release 1.1's
+final DEF). The views differ from release 1.1's as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Change from release 1.0
+     - Change from release 1.1
    * - GDS
-     - Metal2, Via1, Via2 and Metal3 of 18 nets, and 398 fill shapes fewer
-       on Metal2 and Metal3 beside them; every other layer identical
+     - the top's cells and wires are new; the partition's layout is
+       unchanged
    * - LEF
-     - the same pins, shapes and obstructions; the supply pins are written
-       first, and the three ports' antenna data are their new drivers'
+     - the same pins, shapes and obstructions
    * - Liberty
-     - arcs from ``test_mode`` to the three ports, whose clock-to-output
-       tables follow the new path (setup slack at the slow corner 0.61 to
-       0.71 ns less, 1.78 ns and more); ``test_mode`` carries its new
-       loads; other pins move slightly with the coupling to the new wires
+     - the same pins and arcs, with the new layout's delays
    * - Netlist
-     - the top's: nine spare cells of ``spare_7_3``, ``spare_13_1`` and
-       ``spare_13_3`` on nine new nets; the partition's unchanged
+     - the top's is new, with six more flip-flops on each side of the
+       TAP's crossing; the partition's unchanged
    * - SPEF
-     - the top's extracted anew; the partition's unchanged but for its date
+     - the top's extracted anew; the partition's unchanged
    * - SDC, taps
      - unchanged
-
-In shift mode, where ``test_mode`` is 1, the three ports are constant and
-the views give them no timing. A chip that timed their release 1.0 arcs in
-shift has nothing to time there now.
 
 Spare cells
 -----------
@@ -666,10 +672,8 @@ and its role (``spare_7_4_nand``), and a group's tie nets after the group
 column are named by row and column, the others after the margin, channel or
 partition beside which the floorplan puts them. A group lies within 150 um
 of every cell of the top. The partitions hold groups of their own. The table
-below is written from the final DEF by ``scripts/spare_table.py``; release
-1.1's ECO used nine cells in three groups (``spare_7_3``, ``spare_13_1``
-and ``spare_13_3``), chosen so that every cell of the top keeps a free
-group within 150 um.
+below is written from the final DEF by ``scripts/spare_table.py``. No
+spare cell is used.
 
 .. include:: spares.rst
 
@@ -678,9 +682,10 @@ group within 150 um.
 
 The speed grade is a second product of the same block, with ``clk_core`` at
 175 MHz (5.714 ns) at the slow corner in func and mbist. It is synthesized
-and laid out again from release 1.1's RTL, with the changes that the
-shorter period needs, on release 1.1's floorplan, and it takes the 150 MHz
-part's place on the chip. Release 1.1 remains the 150 MHz product.
+and laid out again from release 1.2's RTL, with the changes that the
+shorter period needs, on the same floorplan, and it takes the 150 MHz
+part's place on the chip. Its ports behave as release 1.2's, the three
+mended behaviours included. Release 1.2 remains the 150 MHz product.
 
 What stays
 ~~~~~~~~~~
@@ -690,7 +695,7 @@ What stays
    :widths: 30 70
 
    * - Item
-     - As release 1.1
+     - As release 1.2
    * - Outline and abstract
      - 2,923.68 x 2,249.10 um, ``CLASS BLOCK``, R0 only, obstruction over
        the whole outline on Metal1 to TopMetal2 (section Footprint)
@@ -702,7 +707,8 @@ What stays
        same places
    * - Function
      - the same behaviour at the ports, cycle for cycle, including the
-       acquisition latency and the ``test_mode`` hold of release 1.1
+       acquisition latency, the ``test_mode`` hold and the behaviour at
+       the TAP and packet ports of release 1.2
    * - Clocks and budgets
      - ``clk_pkt`` at 100 MHz, ``clk_tap`` at 20 MHz, scan shift at
        25 MHz, the uncertainties and every port budget in ns (section Port
@@ -726,7 +732,7 @@ What changes
    * - SDC
      - ``clk_core`` at 5.714 ns in func and mbist; the bounds that are one
        ``clk_core`` period (the core reset and the crossings with
-       ``clk_core``) follow it. The shift file equals release 1.1's but
+       ``clk_core``) follow it. The shift file equals release 1.2's but
        for the reference registers.
    * - Netlists, SPEF, GDS
      - those of the speed grade's own layout, with other internal cell
@@ -737,7 +743,7 @@ What changes
    * - Mean clock arrival
      - that of the speed grade's own clock tree, which the reference
        registers of the hand-off constraints stand for. The figures in
-       section Clocks are release 1.1's, so the chip should time these
+       section Clocks are release 1.0's, so the chip should time these
        ports with the speed grade's Liberty views.
    * - SRAMs in scan test
      - idle while ``test_mode`` is high, in shift and in capture
@@ -752,11 +758,11 @@ What changes
 While ``test_mode`` is high, no SRAM is accessed on either port and each
 SRAM's ``A_BIST_EN`` is held constant. The gating is at the macro's pins,
 after the port registers, so a scan pattern's shift or capture cycles never
-read or write an SRAM. Release 1.1 does not hold the SRAMs in scan test.
+read or write an SRAM. Release 1.2 does not hold the SRAMs in scan test.
 
 A BIST run takes the same 2,570 ``clk_core`` cycles, 14.7 us at 175 MHz.
 The chain lengths in section Scan chains and the spare table in section
-Spare cells are those of release 1.1's layout. They were not measured on
+Spare cells are those of release 1.2's layout. They were not measured on
 the speed grade's layout.
 
 Supply
@@ -833,11 +839,11 @@ Hand-off
 
 ``make handoff-175`` builds the speed grade's views into
 ``build/handoff_175`` from the final databases of both of its levels, with
-the same files as release 1.1's (section Hand-off views), and rebuilds no
+the same files as release 1.2's (section Hand-off views), and rebuilds no
 layout. The final netlists are written from each level's own final
 database. ``MANIFEST`` names the product on a third line,
 ``product 175 MHz speed grade``, after the commit and the tree state.
-``make handoff-check-175`` makes release 1.1's checks on these views and
+``make handoff-check-175`` makes release 1.2's checks on these views and
 compares their slack with the speed grade's own sign-off run, which must
 have read the same final DEF. It also holds the period of ``clk_core`` in
 the func and mbist constraints at 5.714 ns, so a 150 MHz file in the
