@@ -3,9 +3,10 @@
 #  1. The speed grade's top is release 1.1's top with three lines changed: its module name, the class it builds
 #     and its default run.
 #  2. Release 1.1's eleven runs, at 5.714 ns on the speed grade's RTL, print the same lines in the same order
-#     under release 1.1's top and under the speed grade's. Verilator's own closing lines, which start with '- '
+#     under release 1.1's top and under the design's bench top, which adds the port runs. Verilator's own closing lines, which start with '- '
 #     and name the top's file and the wall time, are left out of the comparison, and a hierarchical path that
 #     starts with the top's module name is read with release 1.1's name.
+#  Parts 3 to 5 run the speed grade's own top.
 #  3. The new run passes on the speed grade's RTL, with a monitor bound in that shows the partitions' pattern
 #     copy in the cycles that the interface specification gives and the pulse cutting it in the cycle that the
 #     run prints; a run of the workload under the same monitor shows a whole copy in cycles 6 to 69.
@@ -99,13 +100,13 @@ for index in $(seq 1 ${#locked_runs[@]}); do
 done
 
 # 3. the new run and the workload under the copy monitor, on the speed grade's RTL
-SCRATCH=$SCRATCH/monitor PERIOD=5.714 "$runner" --monitor "$monitor" none +test=reset_pulse_copy +test=workload \
+SCRATCH=$SCRATCH/monitor PERIOD=5.714 "$runner" --top acq_engine_175_tb --monitor "$monitor" none +test=reset_pulse_copy +test=workload \
   > "$SCRATCH/monitor.log" 2>&1
 monitor_status=$?
 cat "$SCRATCH/monitor.log"
 [ $monitor_status -eq 0 ] || fail "the new run or the workload failed under the copy monitor"
-pulse_log=$SCRATCH/monitor/none/run_${speed_name}_1.log
-workload_log=$SCRATCH/monitor/none/run_${speed_name}_2.log
+pulse_log=$SCRATCH/monitor/none/run_acq_engine_175_tb_1.log
+workload_log=$SCRATCH/monitor/none/run_acq_engine_175_tb_2.log
 if [ -f "$pulse_log" ] && [ -f "$workload_log" ]; then
   place=$(grep -E ' us reset pulse in cycle [0-9]+ of acquisition ' "$pulse_log")
   if [ "$(printf '%s\n' "$place" | grep -c .)" -ne 1 ]; then
@@ -143,7 +144,7 @@ else
 fi
 
 # 4. mutant 24 of the speed grade's RTL; the runner exits 1 on a bench failure, 2 where it cannot build or run
-SCRATCH=$SCRATCH/mutant PERIOD=5.714 "$runner" 24 +test=reset_pulse_copy > "$SCRATCH/mutant.log" 2>&1
+SCRATCH=$SCRATCH/mutant PERIOD=5.714 "$runner" --top acq_engine_175_tb 24 +test=reset_pulse_copy > "$SCRATCH/mutant.log" 2>&1
 mutant_status=$?
 cat "$SCRATCH/mutant.log"
 case $mutant_status in
@@ -154,11 +155,11 @@ esac
 
 # 5. release 1.1's patched RTL at both periods
 for period in 6.666 5.714; do
-  SCRATCH=$SCRATCH/release_1_1_$period PERIOD=$period "$runner" --rtl "$release_rtl" none +test=reset_pulse_copy \
+  SCRATCH=$SCRATCH/release_1_1_$period PERIOD=$period "$runner" --top acq_engine_175_tb --rtl "$release_rtl" none +test=reset_pulse_copy \
     > "$SCRATCH/release_1_1_$period.log" 2>&1
   status=$?
   cat "$SCRATCH/release_1_1_$period.log"
-  log=$SCRATCH/release_1_1_$period/none/run_${speed_name}_1.log
+  log=$SCRATCH/release_1_1_$period/none/run_acq_engine_175_tb_1.log
   if [ $status -eq 0 ] && grep -q "clk_core $period" "$log" 2>/dev/null; then
     echo "PASS the new run passes on release 1.1's RTL at $period ns"
   else

@@ -8,6 +8,7 @@ usage() {
   echo "usage: SCRATCH=DIR [PERIOD=NS] $0 [--locked] [--rtl DIR] [--monitor FILE] MUTANT [PLUSARGS ...]"
   echo "  --locked        release 1.1's top, acq_engine_tb, in place of the speed grade's; its default runs are"
   echo "                  release 1.1's eleven"
+  echo "  --top NAME      another bench top of the design's files (default: the design's bench top)"
   echo "  --rtl DIR       the RTL to copy (default: the speed grade's copy, build/grade_175/src/rtl)"
   echo "  --monitor FILE  a module bound into the bench top, for the project's own checks only"
   echo "  MUTANT is none, 4, 6, 9, 17, 24, or FILE:SED for an edit of rtl/FILE in the copy"
@@ -32,6 +33,11 @@ while [ $# -gt 0 ]; do
       top=acq_engine_tb
       runs_default=("${all_runs[@]:0:$locked_count}")
       shift
+      ;;
+    --top)
+      [ $# -ge 2 ] || usage
+      top=$2
+      shift 2
       ;;
     --rtl)
       [ $# -ge 2 ] || usage
