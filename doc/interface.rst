@@ -209,19 +209,19 @@ when ``test_mode`` falls. Release 1.1, the 150 MHz part, does not gate the
 SRAMs. In its scan test they are accessed, and ``A_BIST_EN`` switches, as the
 scan data in the registers decides.
 
-In the 175 MHz speed grade every clock gate of the core domain is also held
-open while the core reset is asserted: a gate's test enable is ``test_mode``
+Every clock gate of the core domain is also held open while the core reset
+is asserted, in both products: a gate's test enable is ``test_mode``
 or the reset, at all five kinds of gate (the lanes, the track memories'
 capture packers, the memory BIST engine, the rate fit and the CORDIC), in
 the partitions and in the top. Each gated flip-flop therefore takes the
 reset at the clock edges within the reset as well, as the ungated ones do.
 The gate's enable falls with the synchronous release, before the first
 clock edge after it, so at that edge a gated flip-flop loads only if its
-own enable asks, as in release 1.1. The reset's assertion needs no clock: a
+own enable asks. The reset's assertion needs no clock: a
 gate that opens on it passes no partial pulse, since its latch takes the
 enable only while ``clk_core`` is low, and the flip-flops are cleared by
 level as before. ``func``, ``mbist`` and the test modes are otherwise
-unchanged. Release 1.1 keeps its gates, which the reset does not open.
+unchanged. Release 1.1's gates are not opened by the reset.
 
 When one domain is reset alone the other domains keep running. The running
 domain learns of the reset through a synchronizer of its own, closes its side

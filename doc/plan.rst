@@ -450,10 +450,10 @@ and keeps everything else that the integrator sees: the function of release
 1.1 cycle for cycle, the test-mode hold included, the ports, pin places and
 pin order of both levels, the outline, ``clk_pkt`` at 10 ns, ``clk_tap`` at
 50 ns, the shift at 40 ns, the uncertainties and the port budgets in ns.
-Its RTL is release 1.1's with six modules replaced (``grade_175/rtl``):
-two so that the SRAMs are idle in scan test, and the five that hold a clock
-gate, so that each gate is open while the core reset is asserted (Gated
-registers in reset, below). Its levels are ``acq_group_175`` and
+Its RTL is the 150 MHz product's with two modules replaced
+(``grade_175/rtl``), so that the SRAMs are idle in scan test. Both products
+hold each clock gate open while the core reset is asserted (Gated registers
+in reset, below). Its levels are ``acq_group_175`` and
 ``acq_engine_175``, laid out again on the 150 MHz floorplan, grid and pins
 with their own constraints (``constraints/acq_group_175.sdc``,
 ``constraints/acq_engine_175.sdc``) and flow settings
@@ -653,7 +653,7 @@ In a gate-level simulation from a random start the top's synchronized core
 reset can start low and rise without ever falling, and simulation applies an
 asynchronous clear only at its falling edge or at a clock edge. A register
 behind a clock gate that stays closed then keeps its start value through the
-reset, which silicon, whose clear acts by level, does not. In the speed grade
+reset, which silicon, whose clear acts by level, does not. In both products
 every clock gate's test enable is therefore ``test_mode`` or the asserted
 core reset, at all five kinds of gate: the four lanes, the four capture
 packers and the memory BIST engine of each partition, and the rate fit and
@@ -669,12 +669,16 @@ spans its strip, and about as much for the top's two gates, whose clock pins
 are moved up the main tree. Hung on the leaves of the flip-flops' reset tree
 (1.69 ns) the path would have the least slack of the partition, so each level
 gives its enable gate a buffered branch of its own from the reset's source.
-In the partition the reset tree script leaves every load that is not a
+In the speed grade's partition the reset tree script leaves every load that is not a
 flip-flop's reset pin out of the tree and drives it from an ``sg13g2_buf_8``
 beside the port's buffer; repair buffers the enable gate's output to the nine
 gates. At the top the floorplan gives the synchronizer a third branch buffer,
 beside those of the partitions and the top's flip-flops. No register stage is
 added to the release, and the flip-flops' tree keeps its target of 1.75 ns.
+The 150 MHz partition has no reset tree script, so repair buffers its enable
+gate with the rest of the reset's loads; its top takes the third branch as
+the speed grade's does. ``check-gate-enable-group`` and ``-engine`` time the
+path there as the speed grade's checks do.
 
 The partition's budget for ``rst_core_n`` follows from both paths. Recovery
 leaves the port's buffer and the tree 5.714 - 0.2 - 1.7 - 0.33 = 3.48 ns. The

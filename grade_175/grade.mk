@@ -1,5 +1,5 @@
-# Release 2.0: the 175 MHz speed grade. Its RTL is release 1.1's patched copy with the modules in grade_175/rtl
-# in place of their 1.1 versions; the bench is release 1.1's, unchanged. Both levels are laid out again on the
+# Release 2.0: the 175 MHz speed grade. Its RTL is the 150 MHz product's patched copy with the modules in
+# grade_175/rtl in place of its own; the bench is the 150 MHz product's, with the speed grade's run added. Both levels are laid out again on the
 # 150 MHz part's floorplan, outline and pins, in build/acq_group_175 and build/acq_engine_175.
 G175 := $(BUILD)/grade_175
 G175_SOURCE := $(G175)/src

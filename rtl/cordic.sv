@@ -104,10 +104,12 @@ module cordic
     end
   end
 
+  // held open in scan test and while the core reset is asserted, so that the registers behind it take the
+  // reset at a clock edge as the ungated ones do
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (active),
-    .test_enable (test_mode),
+    .test_enable (test_mode | ~rst_n),
     .gated_clk   (gated_clk)
   );
 

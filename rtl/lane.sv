@@ -54,10 +54,12 @@ module lane
   // the clock runs at set-up, at the marker and pass end (both clear the correlators), and while outputs are in flight
   assign clock_enable = pass_begin || lane_marker || pass_end || (pass_active && (running || (drain != 3'b000)));
 
+  // held open in scan test and while the core reset is asserted, so that the registers behind it take the
+  // reset at a clock edge as the ungated ones do
   clock_gate u_lane_gate (
     .clk         (clk_core),
     .enable      (clock_enable),
-    .test_enable (test_mode),
+    .test_enable (test_mode | ~rst_core_n),
     .gated_clk   (lane_clk)
   );
 

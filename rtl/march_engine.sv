@@ -51,10 +51,12 @@ module march_engine
   logic [1:0]        expect_pipe;
 
   // engine clock
+  // held open in scan test and while the core reset is asserted, so that the registers behind it take the
+  // reset at a clock edge as the ungated ones do
   clock_gate u_engine_gate (
     .clk         (clk_core),
     .enable      (start || busy),
-    .test_enable (test_mode),
+    .test_enable (test_mode | ~rst_core_n),
     .gated_clk   (engine_clk)
   );
 

@@ -102,10 +102,12 @@ module rate_fit
   assign rates_taken = busy && (step == STEP_MID);
   assign edge_best = (best == 5'd0) || (best == 5'(HYPOTHESES - 1));
 
+  // held open in scan test and while the core reset is asserted, so that the registers behind it take the
+  // reset at a clock edge as the ungated ones do
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (busy),
-    .test_enable (test_mode),
+    .test_enable (test_mode | ~rst_n),
     .gated_clk   (gated_clk)
   );
 

@@ -33,10 +33,12 @@ module track_memory
   logic [WORD_W-1:0] read_data;
 
   // capture packer
+  // held open in scan test and while the core reset is asserted, so that the registers behind it take the
+  // reset at a clock edge as the ungated ones do
   clock_gate u_pack_gate (
     .clk         (clk_core),
     .enable      (pack_enable),
-    .test_enable (test_mode),
+    .test_enable (test_mode | ~rst_core_n),
     .gated_clk   (pack_clk)
   );
 

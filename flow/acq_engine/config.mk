@@ -103,3 +103,9 @@ export USE_FILL = 1
 # sets FILL_CONFIG after this file. Metal1 to Metal5 take shapes of 1 to 5 um in both directions, 0.45 um from
 # other metal: the kit's single 2 x 5 um shape left Metal2 and Metal3 under 25% in the column's 800 um
 # windows. TopMetal1 and TopMetal2 keep the kit's shapes.
+
+# The rate fit's and the CORDIC's clock gates are held open while the core reset is asserted, through one gate
+# that synthesis shares. Their setup is checked at each gate's clock pin, ahead of the tree that the gate
+# drives, so the floorplan gives that gate a branch of its own from the synchronizer, beside the partitions'
+# and the flip-flops' branches.
+export RESET_GATE_BUFFER = sg13g2_buf_8

@@ -4,12 +4,6 @@ include $(PROJECT_ROOT)/flow/acq_engine/config.mk
 
 export DESIGN_NICKNAME = acq_engine_175
 
-# The rate fit's and the CORDIC's clock gates are held open while the core reset is asserted, through one gate
-# that synthesis shares. Their setup is checked at each gate's clock pin, ahead of the tree that the gate
-# drives, so the floorplan gives that gate a branch of its own from the synchronizer, beside the partitions'
-# and the flip-flops' branches.
-export RESET_GATE_BUFFER = sg13g2_buf_8
-
 # clock tree: the clock gates' subtrees are balanced to the main tree before repair
 export POST_CTS_TCL = $(ENGINE_SCRIPTS)/engine_cts_175.tcl
 # Hold on the sample pins, whose nets repair leaves alone: the flow's estimate read 16 ps more hold than
