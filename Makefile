@@ -38,7 +38,8 @@ group-synth: $(BUILD)/acq_group/synth/acq_group.v
 # Steps run one at a time, so the sign-off jobs and the flow's threads stay within a share of the machine.
 CI_STEPS ?= function-group function-engine group-final group-check check-flow-group early-group \
   equiv-group engine-final engine-check check-flow-engine early-engine frozen-engine equiv-engine \
-  check-xprop check-scan-group-final check-scan-engine-final check-bist-final check-bist-read-group check-bist-read-engine
+  check-xprop check-scan-group-final check-scan-engine-final check-bist-final check-bist-read-group check-bist-read-engine \
+  check-gate-enable-group check-gate-enable-engine
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -282,7 +283,8 @@ ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/acq_engine
 SIGNOFF_LAYOUT_STEPS ?= group-final release-1-1-reference engine-final g175-group-final g175-engine-final
 SIGNOFF_STEPS ?= equiv-engine signoff-run-group signoff-run-engine check-xprop check-scan-group-final \
   check-scan-engine-final check-bist-final check-targets-group check-targets-engine check-flat-timing \
-  check-bist-read-group check-bist-read-engine check-antenna-group check-antenna-engine handoff handoff-check
+  check-bist-read-group check-bist-read-engine check-gate-enable-group check-gate-enable-engine check-antenna-group \
+  check-antenna-engine handoff handoff-check
 
 .PHONY: signoff signoff-run-group signoff-run-engine check-scan-group-final check-scan-engine-final check-bist-final \
   check-targets-group check-targets-engine check-flat-timing
@@ -355,6 +357,22 @@ check-bist-read-engine: $(VERIF)/netlist/acq_group_6_final.v $(VERIF)/netlist/ac
 	  PARTITION_SIGNOFF=$(GROUP_SIGNOFF_OUT) PARTITION_FLOW_NETLIST=$(word 1,$^) \
 	  PARTITION_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef TOP_SIGNOFF=$(ENGINE_SIGNOFF_OUT) \
 	  TOP_FLOW_NETLIST=$(word 2,$^) TOP_FLOW_SPEF=$(ENGINE_RESULTS)/6_final.spef scripts/bist_read_timing.sh
+
+# the core reset into the clock gates' test enables, at each gate's clock pin, with recovery beside it
+.PHONY: check-gate-enable-group check-gate-enable-engine
+check-gate-enable-group: $(VERIF)/netlist/acq_group_6_final.v
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/gate_enable_group LEVEL=partition SDC=constraints/acq_group.sdc \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
+	  GATE_COUNT=9 RESET_SOURCES=rst_core_n PARTITION_SIGNOFF=$(GROUP_SIGNOFF_OUT) \
+	  PARTITION_FLOW_NETLIST=$< PARTITION_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef scripts/gate_enable_timing.sh
+
+check-gate-enable-engine: $(VERIF)/netlist/acq_group_6_final.v $(VERIF)/netlist/acq_engine_6_final.v
+	PNR="$(FLAT_TIMING_CMD)" WORK=$(VERIF)/gate_enable_engine LEVEL=top SDC=$(ENGINE_SDC) \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
+	  GATE_COUNT=38 RESET_SOURCES='u_reset_sync_core.stage2*' PARTITION_SIGNOFF=$(GROUP_SIGNOFF_OUT) \
+	  PARTITION_FLOW_NETLIST=$(word 1,$^) PARTITION_FLOW_SPEF=$(GROUP_DB_DIR)/6_final.spef \
+	  TOP_SIGNOFF=$(ENGINE_SIGNOFF_OUT) TOP_FLOW_NETLIST=$(word 2,$^) TOP_FLOW_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+	  scripts/gate_enable_timing.sh
 
 # the kit's antenna deck made stricter on each level's final GDS: sign-off's antenna check does not see nets that
 # cross a partition's edge; about half an hour for the top

@@ -30,21 +30,20 @@ $(ECO)/design.json: $(ECO)/source.stamp eco/design_json.py $(ECO_BENCH_FILES)
 	  --bench-top $(ECO_BENCH_TOP) $(addprefix --bench-file ,$(ECO_BENCH_FILES)) $(addprefix --bench-run ,$(ECO_BENCH_RUNS)) --out $@
 
 # Release 1.1's top, rebuilt at its own commit for sign-off's comparison of ports, pins and outline: the
-# sources of that commit from git, with this build's partition, which is release 1.0's and 1.1's file for file
-# (the rebuilt base's checksums show it), then release 1.0's layout and the ECO on it.
+# sources of that commit from git, release 1.0's layout of both levels, shown to be release 1.0's by its
+# checksums, then the ECO on it.
 RELEASE_1_1_COMMIT := f3e6413
 RELEASE_1_1 := $(BUILD)/release_1_1
 .PHONY: release-1-1-reference
 release-1-1-reference: $(RELEASE_1_1)/acq_engine.def
 
-$(RELEASE_1_1)/acq_engine.def: $(BUILD)/acq_group/final/acq_group.def $(BUILD)/acq_group/final/acq_group.gds
+$(RELEASE_1_1)/acq_engine.def:
 	@git cat-file -e $(RELEASE_1_1_COMMIT)^{commit} 2>/dev/null || \
 	  (echo "release-1-1-reference: commit $(RELEASE_1_1_COMMIT) is not in this clone's history"; exit 1)
 	rm -rf $(RELEASE_1_1)
 	mkdir -p $(RELEASE_1_1)/src/build
 	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1)/src
-	cp -a $(BUILD)/acq_group $(RELEASE_1_1)/src/build/
-	$(MAKE) -C $(RELEASE_1_1)/src --no-print-directory engine-final engine-eco > $(RELEASE_1_1)/build.log 2>&1 \
+	$(MAKE) -C $(RELEASE_1_1)/src --no-print-directory group-final engine-final engine-eco > $(RELEASE_1_1)/build.log 2>&1 \
 	  || (tail -20 $(RELEASE_1_1)/build.log; exit 1)
 	grep -A8 "sha256sum -c" $(RELEASE_1_1)/build.log
 	cp $(RELEASE_1_1)/src/build/acq_engine/eco/acq_engine.def $@
