@@ -616,9 +616,22 @@ project's own (``runs/gate_reset_1.rst``).
        leaf. The array is clocked from ``A_BIST_CLK`` in BIST, while every
        timer launched the read from ``A_CLK``, so a BIST read was left
        about 0.3 ns short at the slow corner with sign-off passing.
-     - Both clock pins move together. The 150 MHz partition moves neither
-       and is unchanged.
+     - Both clock pins move together, in both products. Release 1.1's
+       partition had moved neither.
      - ``make check-bist-read-group``, ``-engine``, ``-group-175`` and
        ``-engine-175``: each SRAM's read from ``A_CLK`` and from
        ``A_BIST_CLK`` in ``func`` and ``mbist`` at both corners; it fails
        at -0.319 ns with one SRAM's ``A_BIST_CLK`` put back on a leaf.
+   * - R7-5
+     - medium
+     - Laid out anew, the 150 MHz top failed sign-off's gate-level runs
+       from random start 1 (``test=bist``, ``bist_fault``, ``sync`` and
+       ``ports``): partition 0's four SRAMs failed BIST, since the
+       synchronized core reset started low and never fell, and registers
+       behind closed clock gates kept their start values (as R6-1 in the
+       speed grade).
+     - Every clock gate's test enable is ``test_mode`` or the asserted core
+       reset in the 150 MHz product too, with the top's enable gate on its
+       own branch from the synchronizer.
+     - Sign-off's ``gatesim`` at both levels of the 150 MHz product;
+       ``make check-gate-enable-group`` and ``-engine``.

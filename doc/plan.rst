@@ -591,9 +591,8 @@ their own branch to the first net that arrives the lead before the earliest
 read flop. The macro clocks its array from ``A_BIST_CLK`` while
 ``A_BIST_EN`` is high, and its timing view gives ``A_DOUT`` an arc from
 ``A_CLK`` alone, so a BIST read is timed as launched only while both pins
-share one net (``check-bist-read-group-175`` and ``-engine-175``). In the
-150 MHz partition the leaves already arrive 0.25 ns before the read flops,
-more than its 0.2 ns lead, so neither pin moves there.
+share one net (``check-bist-read-*``). In the 150 MHz partition both pins
+move 0.13 to 0.15 ns to meet its 0.2 ns lead.
 
 The top's CORDIC and rate fit sit behind clock gates that hang on leaves of
 the main tree and drive trees of their own, which clocked their registers
