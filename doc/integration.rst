@@ -621,8 +621,8 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 keeps release 1.1's hold of the three ports in test mode
-(section Modes and test pins) and changes three behaviours at the ports,
-which the interface specification gives:
+(section Modes and test pins). The interface specification gives three
+changed behaviours at the ports and one in reset:
 
 * A BIST start through the TAP's BIST_CTRL leaves the TAP at the rising
   ``clk_tap`` edge that leaves Update-DR, so a tester may stop ``clk_tap``
@@ -632,6 +632,11 @@ which the interface specification gives:
   reopened (sections Reset of one domain alone and Requests that meet).
 * After a reset of either domain the parser discards payload words until
   a header comes, without setting ``framing_error`` (section Packets).
+* Every clock gate of the core domain is open while the core reset is
+  asserted, so the gated registers are clocked through the reset and the
+  core draws clock power then; they load nothing until their own enable
+  asks after the release (section Clocks, resets and modes). The speed
+  grade does the same.
 
 Release 1.1 was made in metal on release 1.0's layout. The mended logic
 needs new flip-flops, so release 1.2's top is synthesized from the patched
@@ -747,11 +752,6 @@ What changes
        ports with the speed grade's Liberty views.
    * - SRAMs in scan test
      - idle while ``test_mode`` is high, in shift and in capture
-   * - Clock gates in reset
-     - every clock gate of the core domain is open while the core reset
-       is asserted, so the gated registers are clocked through the reset
-       and the core draws clock power then; they load nothing until their
-       own enable asks after the release
    * - Supply current
      - higher, with the static drop (section Supply below)
 
