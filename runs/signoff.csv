@@ -3,30 +3,30 @@ acq_engine,bench_acq_latency_cycles,8389
 acq_engine,cell_area_um2,882194
 acq_engine,core_area_um2,6.47446e+06
 acq_engine,die_area_um2,6.57565e+06
-acq_engine,excepted_endpoints,756
+acq_engine,excepted_endpoints,784
 acq_engine,exceptions,13
-acq_engine,hold_slack_ns,0.065574
+acq_engine,hold_slack_ns,0.072745
 acq_engine,max_delays_ns,106.666
 acq_engine,period_ns,6.666
-acq_engine,power_mw,221.684
-acq_engine,setup_slack_ns,0.32385
-acq_engine,synth_cells,42240
+acq_engine,power_mw,222.168
+acq_engine,setup_slack_ns,0.578389
+acq_engine,synth_cells,42250
 acq_engine,timed_endpoints,62490
-acq_engine,wire_length_um,2.43991e+06
+acq_engine,wire_length_um,2.49434e+06
 acq_engine_175,bench_acq_latency_cycles,8389
 acq_engine_175,cell_area_um2,893184
 acq_engine_175,core_area_um2,6.47446e+06
 acq_engine_175,die_area_um2,6.57565e+06
-acq_engine_175,excepted_endpoints,748
+acq_engine_175,excepted_endpoints,784
 acq_engine_175,exceptions,13
-acq_engine_175,hold_slack_ns,0.058712
+acq_engine_175,hold_slack_ns,0.043557
 acq_engine_175,max_delays_ns,105.714
 acq_engine_175,period_ns,5.714
-acq_engine_175,power_mw,257.966
-acq_engine_175,setup_slack_ns,0.448922
-acq_engine_175,synth_cells,44014
+acq_engine_175,power_mw,257.151
+acq_engine_175,setup_slack_ns,0.415195
+acq_engine_175,synth_cells,43902
 acq_engine_175,timed_endpoints,62491
-acq_engine_175,wire_length_um,2.55116e+06
+acq_engine_175,wire_length_um,2.56351e+06
 acq_engine_eco,bench_acq_latency_cycles,8389
 acq_engine_eco,cell_area_um2,880909
 acq_engine_eco,core_area_um2,6.47446e+06
@@ -47,23 +47,23 @@ acq_group,core_area_um2,1.18705e+06
 acq_group,die_area_um2,1.20908e+06
 acq_group,excepted_endpoints,0
 acq_group,exceptions,4
-acq_group,hold_slack_ns,0.080847
+acq_group,hold_slack_ns,0.062525
 acq_group,period_ns,6.666
-acq_group,power_mw,42.9718
-acq_group,setup_slack_ns,0.65573
-acq_group,synth_cells,29859
+acq_group,power_mw,43.4583
+acq_group,setup_slack_ns,0.430533
+acq_group,synth_cells,30255
 acq_group,timed_endpoints,37430
-acq_group,wire_length_um,1.57788e+06
+acq_group,wire_length_um,1.57339e+06
 acq_group_175,bench_acq_latency_cycles,8389
 acq_group_175,cell_area_um2,596731
 acq_group_175,core_area_um2,1.18705e+06
 acq_group_175,die_area_um2,1.20908e+06
 acq_group_175,excepted_endpoints,0
 acq_group_175,exceptions,4
-acq_group_175,hold_slack_ns,0.083078
+acq_group_175,hold_slack_ns,0.082905
 acq_group_175,period_ns,5.714
-acq_group_175,power_mw,50.2972
-acq_group_175,setup_slack_ns,0.223434
+acq_group_175,power_mw,50.2731
+acq_group_175,setup_slack_ns,0.227319
 acq_group_175,synth_cells,30160
 acq_group_175,timed_endpoints,37104
-acq_group_175,wire_length_um,1.56827e+06
+acq_group_175,wire_length_um,1.56841e+06
