@@ -296,7 +296,8 @@ signoff:
 signoff-run-group:
 	signoff run signoff/acq_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(GROUP_SIGNOFF_OUT)
 
-signoff-run-engine:
+# the top's design description is the patched copy's
+signoff-run-engine: eco-source
 	signoff run $(ENGINE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(ENGINE_SIGNOFF_OUT)
 
 check-scan-group-final:
