@@ -6,10 +6,13 @@ Integration notes
 partition ``acq_group`` with sixteen 256x32 SRAMs and the top's own logic.
 Release 1.2 is the 150 MHz product: release 1.1's function, with
 ``test_mode`` holding ``trk_load``, ``pkt_rx_ready`` and ``pkt_tx_valid``
-low, and three faults at the TAP and packet ports mended. Its top is laid
-out anew on release 1.1's floorplan, pins and outline, and its partition is
-release 1.0's file for file. Section Release 1.2 says what changed in each
-view. The chip sees a rectangle with signal
+low, three faults at the TAP and packet ports mended and every clock gate
+open while the core reset is asserted. Both levels are laid out anew, the
+top on release 1.1's floorplan, pins and outline. Section Release 1.2 says
+what changed in each view. Release 1.2 passes sign-off by the release bars
+but is not declared: its hand-off constraints' port hold slacks at the fast
+corner differ from the project's by more than the hand-off check allows
+(README). The chip sees a rectangle with signal
 pins on all four edges, a supply grid on TopMetal2 and every routing layer
 blocked over its area. What the ports carry is specified in the interface
 specification, section Top-level ports.
@@ -131,37 +134,37 @@ the partition's TopMetal1 pins (partition).
    * - Item
      - VDD
      - VSS
-   * - Top, at the workload's draw (``engine_eco_release_1``)
-     - 11.39 mV, 0.949%
-     - 10.97 mV, 0.914%
-   * - Partition, at its own draw (``group_release_3``)
-     - 1.13 mV, 0.094%
-     - 1.12 mV, 0.093%
+   * - Top, at the workload's draw (release 1.2, ``release_1_2_1``)
+     - 10.87 mV, 0.906%
+     - 10.82 mV, 0.902%
+   * - Partition, at its own draw (``release_1_2_1``)
+     - 1.05 mV, 0.087%
+     - 0.92 mV, 0.077%
    * - Block, the two added, at the draw
-     - 12.52 mV, 1.04%
-     - 12.08 mV, 1.01%
+     - 11.92 mV, 0.994%
+     - 11.75 mV, 0.979%
    * - Block at 1.25 times the draw
-     - 15.65 mV, 1.30%
-     - 15.10 mV, 1.26%
+     - 14.90 mV, 1.242%
+     - 14.69 mV, 1.223%
    * - Specification's limit at 1.25 times the draw
      - 24.00 mV, 2%
      - 24.00 mV, 2%
    * - Left within the limit at 1.25 times the draw
-     - 8.35 mV, 0.70%
-     - 8.90 mV, 0.74%
+     - 9.10 mV, 0.76%
+     - 9.31 mV, 0.78%
 
-The block uses about 65% of the specification's static drop. The rest,
-0.70% of the supply on VDD and 0.74% on VSS at 1.25 times the draw, is not
+The block uses about 62% of the specification's static drop. The rest,
+0.76% of the supply on VDD and 0.78% on VSS at 1.25 times the draw, is not
 taken by the block and is left to the chip for its grid up to the taps. The drop scales with the
 current, since it is static.
 
 The workload, the sustained run of back-to-back acquisitions, draws
-220.74 mW (``engine_eco_release_1``), 184.0 mA per rail at 1.2 V and 229.9 mA
-at 1.25 times that. Of it, each partition takes the 42.97 mW of its own run
-(``group_release_3``) and the top's own logic 48.85 mW. The highest current
-density in the block's grid is 29.2% of the technology's DC limit, on a
-VDD Metal1 segment, and 22.3% on VSS, on a TopMetal2 tap stub, against the
-specification's 70% (``check-targets-engine`` in ``release_1_1``).
+222.17 mW (release 1.2, ``release_1_2_1``), 185.1 mA per rail at 1.2 V and
+231.4 mA at 1.25 times that. Of it, each partition takes the 43.46 mW of its
+own run and the top's own logic 48.33 mW. The highest current density in the
+block's grid is 33.2% of the technology's DC limit, on a VDD Metal1 segment,
+and 22.4% on VSS, on a TopMetal2 tap stub, against the specification's 70% (``check-targets-engine`` in
+``release_1_2_1``).
 
 Routing layers
 --------------
@@ -651,17 +654,16 @@ final DEF). The views differ from release 1.1's as follows.
    * - View
      - Change from release 1.1
    * - GDS
-     - the top's cells and wires are new; the partition's layout is
-       unchanged
+     - the cells and wires of both levels are new
    * - LEF
      - the same pins, shapes and obstructions
    * - Liberty
      - the same pins and arcs, with the new layout's delays
    * - Netlist
-     - the top's is new, with six more flip-flops on each side of the
-       TAP's crossing; the partition's unchanged
+     - both are new; the top has six more flip-flops on each side of the
+       TAP's crossing
    * - SPEF
-     - the top's extracted anew; the partition's unchanged
+     - both extracted anew
    * - SDC, taps
      - unchanged
 
@@ -776,14 +778,17 @@ sized for the 150 MHz part must be checked again against the figures below.
 The speed grade's figures come from its sign-off runs
 (``engine_175_signoff_1`` and ``group_175_signoff_1``, and again, with the same figures, in the release run
 ``release_2_0``), with the workload simulated at 5.714 ns, and rest on
-the same estimates as release 1.1's (section Estimates).
+the same estimates as release 1.1's (section Estimates). The released
+layouts were not tabled so: in ``release_1_2_1`` and ``release_2_0_3`` they
+draw 222.17 and 257.15 mW, and the block's drop at 1.25 times the draw is
+1.242% and 1.503% on VDD, and 1.223% and 1.404% on VSS.
 
 .. list-table:: Supply current per rail at 1.2 V
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - 150 MHz (release 1.1)
+     - 150 MHz (release 1.1, ``release_1_1``)
      - 175 MHz
    * - Workload's power
      - 220.74 mW

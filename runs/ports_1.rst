@@ -82,8 +82,8 @@ BIST reads
 
 ``make check-bist-read-*`` times every SRAM's read from ``A_CLK`` through ``A_DOUT`` to the read register, and
 the same paths shifted by the difference between the two clock pins' arrivals, in func and mbist at the slow
-and fast corners. On the new layouts the two pins arrive within 0.2 ps of each other at every SRAM, so both
-reads give the same slack (ns, on the flow's parasitics):
+and fast corners. On the released layouts the two pins arrive within 0.2 ps of each other at every SRAM, so
+both reads give the same worst slack (ns, sign-off's parasitics, runs ``release_1_2_1`` and ``release_2_0_3``):
 
 .. list-table::
    :header-rows: 1
@@ -94,22 +94,12 @@ reads give the same slack (ns, on the flow's parasitics):
      - Hold, slow
      - Setup, fast
      - Hold, fast
-   * - 150 MHz partition
-     - 0.865
-     - 4.641
-     - 4.420
-     - 1.650
-   * - 150 MHz top, flat
-     - 0.864
-     - 4.641
-     - 4.417
-     - 1.661
-   * - Speed grade partition
-     - 0.264
-     - 4.150
-     - 3.618
-     - 1.458
-   * - Speed grade top, flat
+   * - 150 MHz partition, and top flat
+     - 0.942
+     - 4.556
+     - 4.435
+     - 1.639
+   * - Speed grade partition, and top flat
      - 0.306
      - 4.152
      - 3.637

@@ -1,5 +1,5 @@
-Release 2.0 run: the 175 MHz speed grade, not signed off
-========================================================
+Release 2.0 runs: the 175 MHz speed grade
+=========================================
 
 Run ``release_2_0`` is ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=6`` at commit ``e0015f0``,
 started at 21:33 on 2026-12-23 on an empty build folder in a clean work tree. It built both products from
@@ -314,3 +314,114 @@ VDD, 1.505% on VSS, of 2%), the strict antenna deck at both levels, and the hand
 The top's recovery slack fell by 0.71 ns at the slow corner: repair built the top flip-flops' reset branch
 differently, and its worst path now runs through a chain of small buffers to the score unit. It stays positive
 with 1.29 ns. The new path's figures are those of ``runs/gate_reset_1.rst``, made on the same layouts.
+
+Run ``release_2_0_3``, and ``release_1_2_1``
+--------------------------------------------
+
+Run ``release_2_0_3`` is ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=6`` at commit ``e97c8dc``,
+started at 19:36 on 2026-12-24 on an empty build folder in a clean work tree, after the port fixes, the BIST
+read clocking and the gated registers of the 150 MHz product (``runs/ports_1.rst``). It laid out both
+products from synthesis to GDS (the 150 MHz partition in 140 s) and rebuilt release 1.1's reference at
+``f3e6413`` with release 1.0's eight checksums matching. Lane b, the speed grade's, ran all its steps. In lane a
+the 150 MHz top's sign-off stopped after 5 s:
+
+.. code-block:: text
+
+   FAIL signoff-run-engine (5 s)
+     error run: design: there is no file build/eco/design.json
+
+The patched copy is made in two steps since ``c7bff30``, and the layout asks only for the sources, so nothing
+in the release steps made the design description. Lane a was stopped; ``ee855e2`` adds the copy's design
+description as a prerequisite of that step and changes nothing else. Run ``release_1_2_1`` ran lane a's steps
+at ``ee855e2`` in a work tree of that commit sharing ``release_2_0_3``'s build folder (so the layouts, which
+no file between the two commits feeds, are that run's), in two lanes of its own from 20:45.
+
+Sign-off verdicts, by the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group_175: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS acq_engine_175: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS acq_group: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS acq_engine: 33 passed; not applicable: rebuilt
+
+The speed grade's own checks, all passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Equivalence of both final netlists with the RTL
+     - EQUIVALENT at both levels
+   * - ``check-bist-starts-175``
+     - ``test=bist`` from random starts 1 to 24 on the final top: 24 of 24
+   * - Reset, scan, memory BIST on the final netlists
+     - no unknown control output; 6 and 36 chains with capture rounds, every SRAM idle; BIST passes at 5.714 ns
+   * - Targets, partition and top
+     - 13 of 13 and 17 of 17: spare spacing 147.9 and 142.0 um, decap 60.0% at both levels, channels 18.90 um
+   * - Flat timing
+     - 24 of 24; fast hold 42.2 ps flat against 43.6 ps at the top's sign-off (-1.4 ps, allowance -11.4 ps)
+   * - Reset into the gates' enables, partition and top flat
+     - setup 1.418 and 1.582 ns at the slow corner; recovery 2.091 and 1.358 ns
+   * - BIST reads from ``A_BIST_CLK``, partition and top flat
+     - setup 0.306 ns slow, hold 1.454 ns fast, equal to the reads from ``A_CLK``
+   * - Drop of the block at 1.25 times the draw
+     - VDD (1.054% + 0.148%) x 1.25 = 1.503%, VSS 1.404%, of 2%
+   * - Strict antenna deck, hand-off views
+     - {{LANE_B_TAIL}}
+
+Mutants by the speed grade's bench: partition 90% of its draw and 85% of its control draw, top 90% and 90%.
+The survivors are those of earlier runs: the partition's 15, 27 and 30, and 97, 107 and 109 (``res_pass_done``
+never reset, a lane's ``clock_enable`` stuck at 1, the same changes as the 150 MHz partition's 105 and 106);
+the top's 4, 9 and 17, and 98 (``word_best`` never reset) and 108. Their reasons are in ``runs/mutants_3.rst``
+and ``runs/mutants_175.rst``.
+
+The 150 MHz product's own checks in ``release_1_2_1``, all passing but the last: equivalence of the top's final netlist
+with its RTL (the release steps have no such step for the 150 MHz partition; sign-off's ``equiv`` covers it),
+reset, scan
+through 6 and 36 chains, memory BIST on both final netlists, targets 13 of 13 and 17 of 17 (spare spacing
+148.1 and 138.4 um, no spare cell used, decap 60.0%, current density 33.2%), flat timing 12 of 12 (fast hold
+62.5 ps), the BIST reads (0.942 ns setup slow, 1.639 ns hold fast), the gates' enables (1.353 and 1.890 ns
+setup slow, recovery 1.015 and 1.558 ns), the strict antenna deck at both levels (0 violations), the hand-off
+views built (``handoff``), and their check, which fails:
+
+.. code-block:: text
+
+   reference func fast clk_core: hand-off u_score_unit.part_low[3][8]$_DFF_PP0_/CLK, project spare_group3_flop_0/CLK, arrival 51.6 ps apart
+   FAIL func fast port_hold fe_sample[0]: hand-off 0.1426 ns, project 0.1892 ns
+   FAIL handoff-check (401 s)
+
+The hand-off's one constraint file a mode names, for each clock, the register nearest the mean arrival at all
+three corners at once; the project's constraints pick one at each corner. In this layout the two lie 51.6 ps
+apart at the fast corner, so 822 port hold slacks (``fe_sample``, ``trk_phase``, ``trk_rate``, ``fe_sync``,
+``trk_load``, ``test_scan_en``, in func and mbist) differ by more than the 13.3 ps tolerance. Sign-off's slack
+and every other figure of the check agree. Release 1.2 is therefore not declared. The top's sign-off includes ``frozen`` against release 1.1's final DEF (4 of
+4) and ``gatesim``, which the first layout without the gate change had failed. Mutants: partition 90% and 85%
+(survivors 15, 27, 30 and 97, 105, 106), top 86.7% and 90% (3, 8, 17, 23 and 98, 108).
+
+.. list-table:: Before and after, 150 MHz product
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (``release_1_1``)
+     - Release 1.2 (``release_1_2_1``)
+   * - Partition setup, hold (ns)
+     - 0.656, 0.081
+     - 0.431, 0.063
+   * - Top setup, hold (ns)
+     - 0.324, 0.066
+     - 0.578, 0.073
+   * - Workload's power
+     - 220.74 mW
+     - 222.17 mW
+   * - Block drop at 1.25 times the draw, VDD
+     - 1.30%
+     - 1.242%
+   * - Synthesized cells, top
+     - 42,175
+     - 42,250
+
+

@@ -34,3 +34,7 @@ group_release_3,2026-12-23,acq_group,signoff,0.656,0.00,0.081,0,0,29859,588223,8
 engine_eco_release_1,2026-12-23,acq_engine,signoff,0.324,0.00,0.066,0,0,42175,880909,8f6b9a4
 group_175_signoff_1,2026-12-23,acq_group_175,signoff,0.181,0.00,0.068,0,0,35837,606568,2ef62d9
 engine_175_signoff_1,2026-12-23,acq_engine_175,signoff,0.434,0.00,0.041,0,0,50827,887038,2ef62d9
+release_1_2_1_group,2026-12-24,acq_group,signoff,0.431,0.00,0.063,0,0,30255,586819,ee855e2
+release_1_2_1_engine,2026-12-24,acq_engine,signoff,0.578,0.00,0.073,0,0,42250,880100,ee855e2
+release_2_0_3_group_175,2026-12-24,acq_group_175,signoff,0.227,0.00,0.083,0,0,30160,596878,e97c8dc
+release_2_0_3_engine_175,2026-12-24,acq_engine_175,signoff,0.415,0.00,0.044,0,0,43902,892380,e97c8dc
