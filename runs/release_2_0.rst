@@ -370,7 +370,8 @@ The speed grade's own checks, all passing:
    * - Drop of the block at 1.25 times the draw
      - VDD (1.054% + 0.148%) x 1.25 = 1.503%, VSS 1.404%, of 2%
    * - Strict antenna deck, hand-off views
-     - {{LANE_B_TAIL}}
+     - 0 violations at both levels; ``handoff-175`` built the views (``MANIFEST`` at ``e97c8dc``,
+       tree clean) and ``handoff-check-175`` passes
 
 Mutants by the speed grade's bench: partition 90% of its draw and 85% of its control draw, top 90% and 90%.
 The survivors are those of earlier runs: the partition's 15, 27 and 30, and 97, 107 and 109 (``res_pass_done``
@@ -424,4 +425,7 @@ and every other figure of the check agree. Release 1.2 is therefore not declared
      - 42,175
      - 42,250
 
+Lane b passed all 21 steps in 10,560 s; the layouts took about 18 minutes before it. Release 2.0 is declared
+at ``e97c8dc`` from this run. ``make signoff`` itself ended with one failed step, lane a's
+``signoff-run-engine`` above, whose lane was stopped and run again as ``release_1_2_1``.
 
