@@ -82,8 +82,11 @@ export SPARE_REACH = 150
 # Liberty limits fanout to 8 on clock nets too, so no leaf cluster may be larger. The tree builder takes the
 # partitions' clock latency from the clock tree paths of their views and balances the top's flops against it.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets $(CTS_SKEW_ARGS)
+# The CORDIC's and the rate fit's clock gates hang on leaves of the main tree, so their subtrees are moved up
+# it before repair; left where the builder puts them, they clocked 1,878 registers 1.0 ns after the rest at the
+# slow corner, and the mean arrival that the port budgets count from fell between the two groups.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ENGINE_SCRIPTS)/engine_cts_repair.tcl
+export POST_CTS_TCL = $(ENGINE_SCRIPTS)/engine_cts_balance.tcl
 
 # repair at both corners, with a hold margin against the extracted wires
 export SETUP_SLACK_MARGIN = 0.05

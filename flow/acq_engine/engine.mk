@@ -74,7 +74,7 @@ engine-stale: $(ENGINE_RESULTS)/1_2_yosys.v $(PARTITION_LEF) $(PARTITION_SLOW_LI
 	stale 3_1_place_gp_skip_io $(ENGINE_HOOKS)/engine_scan_stitch.tcl; \
 	stale 3_5_place_dp $(ENGINE_HOOKS)/engine_port_buffers.tcl; \
 	stale 4_1_cts $(ENGINE_HOOKS)/engine_pre_cts.tcl $(ENGINE_HOOKS)/engine_spares.tcl $(ENGINE_HOOKS)/engine_spare_group.tcl $(ENGINE_HOOKS)/engine_cts_repair.tcl \
-	  $(ENGINE_HOOKS)/engine_cts_175.tcl $(ENGINE_HOOKS)/engine_gate_balance.tcl $(ENGINE_HOOKS)/engine_sample_hold.tcl; \
+	  $(ENGINE_HOOKS)/engine_cts_175.tcl $(ENGINE_HOOKS)/engine_cts_balance.tcl $(ENGINE_HOOKS)/engine_gate_balance.tcl $(ENGINE_HOOKS)/engine_sample_hold.tcl; \
 	stale 5_1_grt $(ENGINE_HOOKS)/engine_global_route.tcl $(ENGINE_HOOKS)/engine_antennas.tcl; \
 	stale 5_2_route $(ENGINE_HOOKS)/engine_decap.tcl
 
