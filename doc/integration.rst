@@ -374,10 +374,9 @@ in the file by ``-reference_pin``; its clock arrival stands for the
 block's mean arrival. One file serves all three corners, so the register
 is the one whose arrival lies nearest the clock's mean at all three
 together, where the project's constraints take the register nearest the
-mean at each corner alone. The two registers' arrivals differ by at most
-1.8 ps at any corner (runs ``release_1_0_2`` and ``release_1_1``), and ``make
-handoff-check`` holds each mode's worst slack with the two files to that
-difference plus 1 ps.
+mean at each corner alone. ``make handoff-check`` holds each mode's worst
+slack with the two files to the two registers' arrival difference plus 1 ps,
+and each port's slack to 2% of the period.
 
 Resets
 ------

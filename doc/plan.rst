@@ -600,6 +600,12 @@ about 1.1 ns after the rest. After the tree each gate's clock pin is moved
 up the main tree by the difference between its registers' mean arrival and
 that of the main tree's registers, before repair, which then repairs hold at
 both corners with the 0.05 ns margin of the 150 MHz top.
+Release 1.2's 150 MHz top does the same. Without it, the mean arrival that
+the port budgets count from fell between the two groups of registers, no
+register lay near it, and the register nearest it changed from one corner to
+the next. With it, the main tree's registers average 1.914 ns and the
+CORDIC's and the rate fit's 2.062 and 1.909 ns at the slow corner, from 3.148
+and 3.065 ns as built (run ``engine_balance_1``).
 
 The partition's reset fanned out to its 4,527 flip-flops through chains of
 small buffers that repair built (3.1 ns in the 150 MHz layout). The speed
