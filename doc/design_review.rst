@@ -635,3 +635,17 @@ project's own (``runs/gate_reset_1.rst``).
        own branch from the synchronizer.
      - Sign-off's ``gatesim`` at both levels of the 150 MHz product;
        ``make check-gate-enable-group`` and ``-engine``.
+   * - R7-6
+     - low
+     - Laid out anew without the speed grade's gate balance, the 150 MHz
+       top clocked the CORDIC's and the rate fit's registers 1.0 ns after
+       the rest at the slow corner. The mean arrival fell between the two
+       groups, the register nearest it differed by corner, and the
+       hand-off file's one reference register for ``clk_core`` stood
+       51.6 ps from the project's at the fast corner, so 822 port hold
+       slacks of the hand-off constraints read 47 to 52 ps low.
+     - The 150 MHz top moves both gates' clock pins up the main tree before
+       repair, as the speed grade does.
+     - ``make handoff-check`` (reference registers and every port slack of
+       the two constraint files); it failed in run ``release_1_2_1`` and
+       passes on the balanced layout (``runs/engine_balance_1.rst``).
