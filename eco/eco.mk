@@ -8,8 +8,8 @@ ECO_PATCH := $(PROJECT_ROOT)/eco/test_mode_hold.patch
 # patched bench's files, and its runs after the patched bench's runs
 ECO_BENCH_TOP := acq_engine_ports_tb
 ECO_BENCH_FILES := tb_ports/acq_bench_ports_pkg.sv tb_ports/acq_engine_ports_tb.sv
-# the bench takes twelve runs at most, so the three port runs (tap_start_held_tck, tap_start_core_reset and
-# hunt_after_reset) share one
+# the bench takes twelve runs at most, so the four port runs (tap_start_held_tck, tap_start_core_reset,
+# hunt_after_reset and copy_reset_pulse) share one
 ECO_BENCH_RUNS := +test=ports
 
 .PHONY: eco-source

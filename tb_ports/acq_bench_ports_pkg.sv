@@ -20,6 +20,13 @@ package acq_bench_ports_pkg;
     localparam int HELD_CYCLES_LIMIT = 4000;
     localparam int RUN_CYCLES = 2571;
 
+    // The interface specification, Configuration: with a committed shadow set and no tail waiting, each
+    // partition writes pattern byte i into its working pattern in cycle 6 + i, counted from the fe_sync cycle.
+    localparam int COPY_FIRST_CYCLE = 6;
+    localparam int COPY_LAST_CYCLE = COPY_FIRST_CYCLE + PATTERN_BYTES - 1;
+    localparam real COPY_PULSE_DELAY_NS = 1.0;
+    localparam real COPY_PULSE_WIDTH_NS = 1.5;
+
     localparam int CORE_RESET_HELD_TRIES = 5;
     localparam int TWO_STARTS_TRIES = 8;
     localparam int ONE_START_TRIES = 48;
@@ -431,11 +438,79 @@ package acq_bench_ports_pkg;
       $display("hunt after reset: %0d tries, %0d with framing_error set or committed clear", width_ns.size(), errors_seen);
     endtask
 
+    // one pulse inside cycle copy_cycle of a committed acquisition, test_mode high
+    task copy_pulse_try(int number, int copy_cycle);
+      acq_record_pkg::acquisition record;
+      acq_record_pkg::acquisition check;
+      longint pulse_cycle;
+      longint end_cycle;
+
+      @(negedge vif.clk_core);
+      bench.raise_test_mode();
+      bench.wait_core(20);
+
+      bench.acquire(bench.new_field(bench.random_rate()), acq_record_pkg::EXPECT_NONE, -1, record);
+      bench.wait_until(record.start + copy_cycle - 1);
+      #(COPY_PULSE_DELAY_NS);
+      pulse_cycle = vif.cycle - record.start;
+      bench.assert_core_reset();
+      #(COPY_PULSE_WIDTH_NS);
+      end_cycle = vif.cycle - record.start;
+      vif.rst_core_n = 1'b1;
+      $display("%0.3f us copy pulse try %0d: rst_core_n low for %0.1f ns from %0.1f ns into cycle %0d of the acquisition, byte %0d of the copy",
+               $realtime / 1000.0, number, COPY_PULSE_WIDTH_NS, COPY_PULSE_DELAY_NS, pulse_cycle, pulse_cycle - COPY_FIRST_CYCLE);
+
+      // a pulse across an edge, or outside the copy, would let a lost reset pass
+      if (end_cycle != pulse_cycle)
+        bench.fail($sformatf("copy pulse try %0d: the pulse spans a clk_core edge (cycles %0d to %0d)", number, pulse_cycle, end_cycle));
+      if (pulse_cycle != copy_cycle)
+        bench.fail($sformatf("copy pulse try %0d: the pulse fell in cycle %0d, not %0d", number, pulse_cycle, copy_cycle));
+      bench.wait_core(20);
+
+      // func again, with the resets high since no shift has run
+      @(negedge vif.clk_core);
+      bench.lower_test_mode(1'b0);
+      link.restart();
+      link.ready_percent = 100;
+      link.suspended = 0;
+      bench.outputs_free = 0;
+      bench.wait_core(5);
+
+      // an uncommitted write keeps the working set that the pulse left, which must be the default one
+      bench.write_rate(0, bench.shadow_rate[0]);
+      bench.link_barrier();
+      bench.check_status(1'b0);
+      bench.acquire_and_wait(bench.random_rate(), check);
+      for (int t = 0; t < TRACKS; t++)
+        bench.check_register(bench.REG_LAST_PHASE + t);
+      bench.check_register(bench.REG_LAST_RATE);
+      bench.check_register(bench.REG_LAST_BEST);
+      bench.check_register(bench.REG_LAST_OFFSET);
+      $display("%0.3f us copy pulse try %0d: the next acquisition loaded on the default working set", $realtime / 1000.0, number);
+
+      // committed again for the next try
+      bench.commit();
+      bench.link_barrier();
+    endtask
+
+    // The interface specification, Clocks, resets and modes: with test_mode high the reset synchronizers are
+    // bypassed, so a core reset pulse can fall between two clk_core edges. Every core flip-flop must still
+    // return to its reset value, the partitions' working pattern among them. The pulses fall on the copy's
+    // first byte, its last and one drawn between.
+    task test_copy_reset_pulse();
+      int cycles[$];
+      cycles = '{COPY_FIRST_CYCLE, COPY_LAST_CYCLE};
+      cycles.push_back(COPY_FIRST_CYCLE + 1 + acq_stimulus_pkg::random_range(PATTERN_BYTES - 3));
+      foreach (cycles[i])
+        copy_pulse_try(i + 1, cycles[i]);
+      $display("copy reset pulse: %0d tries", cycles.size());
+    endtask
+
     // The bench takes twelve runs at most, so the port runs share one: test=ports, or any other run with
     // +then_ports, after which they follow from a second power-on.
     task run(string test, real core_period);
       if (test != "ports" && test != "tap_start_held_tck" && test != "tap_start_core_reset" &&
-          test != "hunt_after_reset") begin
+          test != "hunt_after_reset" && test != "copy_reset_pulse") begin
         bench.run(test, core_period);
         if (!$test$plusargs("then_ports") || bench.errors != 0)
           return;
@@ -448,10 +523,12 @@ package acq_bench_ports_pkg;
         "tap_start_held_tck": test_tap_start_held_tck();
         "tap_start_core_reset": test_tap_start_core_reset();
         "hunt_after_reset": test_hunt_after_reset();
+        "copy_reset_pulse": test_copy_reset_pulse();
         default: begin
           test_tap_start_held_tck();
           test_tap_start_core_reset();
           test_hunt_after_reset();
+          test_copy_reset_pulse();
         end
       endcase
       bench.wait_all_closed();
