@@ -5,14 +5,14 @@ acq_engine,core_area_um2,6.47446e+06
 acq_engine,die_area_um2,6.57565e+06
 acq_engine,excepted_endpoints,784
 acq_engine,exceptions,13
-acq_engine,hold_slack_ns,0.072745
+acq_engine,hold_slack_ns,0.064448
 acq_engine,max_delays_ns,106.666
 acq_engine,period_ns,6.666
-acq_engine,power_mw,222.168
-acq_engine,setup_slack_ns,0.578389
+acq_engine,power_mw,222.186
+acq_engine,setup_slack_ns,0.85723
 acq_engine,synth_cells,42250
 acq_engine,timed_endpoints,62490
-acq_engine,wire_length_um,2.49434e+06
+acq_engine,wire_length_um,2.48445e+06
 acq_engine_175,bench_acq_latency_cycles,8389
 acq_engine_175,cell_area_um2,893184
 acq_engine_175,core_area_um2,6.47446e+06
