@@ -9,10 +9,7 @@ Release 1.2 is the 150 MHz product: release 1.1's function, with
 low, three faults at the TAP and packet ports mended and every clock gate
 open while the core reset is asserted. Both levels are laid out anew, the
 top on release 1.1's floorplan, pins and outline. Section Release 1.2 says
-what changed in each view. Release 1.2 passes sign-off by the release bars
-but is not declared: its hand-off constraints' port hold slacks at the fast
-corner differ from the project's by more than the hand-off check allows
-(README). The chip sees a rectangle with signal
+what changed in each view. The chip sees a rectangle with signal
 pins on all four edges, a supply grid on TopMetal2 and every routing layer
 blocked over its area. What the ports carry is specified in the interface
 specification, section Top-level ports.
@@ -134,37 +131,37 @@ the partition's TopMetal1 pins (partition).
    * - Item
      - VDD
      - VSS
-   * - Top, at the workload's draw (release 1.2, ``release_1_2_1``)
-     - 10.87 mV, 0.906%
-     - 10.82 mV, 0.902%
-   * - Partition, at its own draw (``release_1_2_1``)
+   * - Top, at the workload's draw (release 1.2, ``release_1_2_2``)
+     - 10.73 mV, 0.894%
+     - 10.80 mV, 0.900%
+   * - Partition, at its own draw (``release_1_2_2``)
      - 1.05 mV, 0.087%
      - 0.92 mV, 0.077%
    * - Block, the two added, at the draw
-     - 11.92 mV, 0.994%
-     - 11.75 mV, 0.979%
+     - 11.78 mV, 0.982%
+     - 11.72 mV, 0.977%
    * - Block at 1.25 times the draw
-     - 14.90 mV, 1.242%
-     - 14.69 mV, 1.223%
+     - 14.73 mV, 1.227%
+     - 14.66 mV, 1.221%
    * - Specification's limit at 1.25 times the draw
      - 24.00 mV, 2%
      - 24.00 mV, 2%
    * - Left within the limit at 1.25 times the draw
-     - 9.10 mV, 0.76%
-     - 9.31 mV, 0.78%
+     - 9.27 mV, 0.77%
+     - 9.34 mV, 0.78%
 
-The block uses about 62% of the specification's static drop. The rest,
-0.76% of the supply on VDD and 0.78% on VSS at 1.25 times the draw, is not
+The block uses about 61% of the specification's static drop. The rest,
+0.77% of the supply on VDD and 0.78% on VSS at 1.25 times the draw, is not
 taken by the block and is left to the chip for its grid up to the taps. The drop scales with the
 current, since it is static.
 
 The workload, the sustained run of back-to-back acquisitions, draws
-222.17 mW (release 1.2, ``release_1_2_1``), 185.1 mA per rail at 1.2 V and
+222.19 mW (release 1.2, ``release_1_2_2``), 185.2 mA per rail at 1.2 V and
 231.4 mA at 1.25 times that. Of it, each partition takes the 43.46 mW of its
-own run and the top's own logic 48.33 mW. The highest current density in the
+own run and the top's own logic 48.35 mW. The highest current density in the
 block's grid is 33.2% of the technology's DC limit, on a VDD Metal1 segment,
 and 22.4% on VSS, on a TopMetal2 tap stub, against the specification's 70% (``check-targets-engine`` in
-``release_1_2_1``).
+``release_1_2_2``).
 
 Routing layers
 --------------
@@ -216,30 +213,27 @@ for setup and 50 ps for hold on every clock.
    * - ``clk_core``
      - 6.666 ns (150 MHz)
      - 40 ns, from the tester
-     - 2.13 and 0.89 ns
+     - 1.95 and 0.79 ns
      - capture, replay, lanes, scoring, fit, CORDIC, load, BIST, packet
        parser, the core side of both FIFOs, the partitions
    * - ``clk_pkt``
      - 10 ns (100 MHz)
      - 40 ns, from the tester
-     - 0.52 and 0.22 ns
+     - 0.50 and 0.21 ns
      - packet link ports and the link side of both FIFOs
    * - ``clk_tap``
      - 50 ns (20 MHz)
      - 50 ns
-     - 0.83 and 0.35 ns
+     - 0.79 and 0.34 ns
      - test access port only, off the scan chains
 
 The mean arrival is the mean delay from the clock pin to the top's own
-rising-edge registers of that clock in the final layout (7,413 on
-``clk_core``, 224 on ``clk_pkt`` and 71 on ``clk_tap``), the arrival that
-the port budgets count from. It was taken with the flow's extracted
-parasitics, one corner a session, in the func and shift modes, which give
-the same figures (run ``engine_clock_2``: ``scripts/clock_arrival.tcl`` on
-the final database of ``release_1_0``, whose layout ``release_1_0_2``
-rebuilt with the same DEF). Release 1.2's top has a tree of its own, built
-by the same flow; these figures were not taken again on it, and the
-hand-off constraints are written from release 1.2's layout. Sign-off
+registers of that clock in release 1.2's final layout, the arrival that the
+port budgets count from, as sign-off's clock check gives it with its own
+extraction, one corner a session, in func (run ``release_1_2_2``). The
+CORDIC's and the rate fit's registers, behind clock gates, are balanced to
+the rest, so every port register of ``clk_core`` lies within 44 ps of the
+mean at the slow corner. Sign-off
 drives each clock pin with ``sg13g2_buf_4``.
 
 Port budgets
@@ -252,11 +246,11 @@ than the budget after the clock edge as the block's registers see it, and
 an output is valid at its pin the budget before the next such edge. The
 chip must either time its side with the block's Liberty views, which give
 each port's timing from its clock pin, or clock its own registers on these
-ports at the block's mean arrival above, about 2.1 ns after the clock pin
+ports at the block's mean arrival above, about 1.95 ns after the clock pin
 at the slow corner. Counted from the clock pin instead, the budgets would
 be wrong by that latency in both directions. An output would be taken as
-valid about 2.1 ns before it is, and an input would be taken as free to
-change about 2.1 ns before the block's registers have captured it. The
+valid about 1.95 ns before it is, and an input would be taken as free to
+change about 1.95 ns before the block's registers have captured it. The
 second is the hazard at the ``fe_`` pins, whose hold margin is small.
 
 .. list-table::
@@ -663,8 +657,14 @@ final DEF). The views differ from release 1.1's as follows.
        TAP's crossing
    * - SPEF
      - both extracted anew
-   * - SDC, taps
+   * - SDC
+     - the same constraints, with reference registers of the new clock
+       tree
+   * - Taps
      - unchanged
+   * - Mean clock arrival
+     - that of the new clock tree, 1.95 ns for ``clk_core`` at the slow
+       corner (section Clocks)
 
 Spare cells
 -----------
@@ -749,7 +749,7 @@ What changes
    * - Mean clock arrival
      - that of the speed grade's own clock tree, which the reference
        registers of the hand-off constraints stand for. The figures in
-       section Clocks are release 1.0's, so the chip should time these
+       section Clocks are release 1.2's, so the chip should time these
        ports with the speed grade's Liberty views.
    * - SRAMs in scan test
      - idle while ``test_mode`` is high, in shift and in capture
@@ -774,34 +774,31 @@ partition at the draw, and the specification's 2% at 1.25 times the draw
 are the same for both products. The speed grade draws more current, so it
 leaves less of the 2% to the chip's grid up to the taps, and a chip grid
 sized for the 150 MHz part must be checked again against the figures below.
-The speed grade's figures come from its sign-off runs
-(``engine_175_signoff_1`` and ``group_175_signoff_1``, and again, with the same figures, in the release run
-``release_2_0``), with the workload simulated at 5.714 ns, and rest on
-the same estimates as release 1.1's (section Estimates). The released
-layouts were not tabled so: in ``release_1_2_1`` and ``release_2_0_3`` they
-draw 222.17 and 257.15 mW, and the block's drop at 1.25 times the draw is
-1.242% and 1.503% on VDD, and 1.223% and 1.404% on VSS.
+The figures below come from the release runs of both products,
+``release_1_2_2`` (150 MHz) and ``release_2_0_3`` (175 MHz), each with the
+workload simulated at its own period. The top's power counts each partition
+with the power of its own sign-off run.
 
 .. list-table:: Supply current per rail at 1.2 V
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - 150 MHz (release 1.1, ``release_1_1``)
-     - 175 MHz
+     - 150 MHz (release 1.2)
+     - 175 MHz (release 2.0)
    * - Workload's power
-     - 220.74 mW
-     - 258.38 mW
+     - 222.19 mW
+     - 257.15 mW
    * - Current per rail at the workload's draw
-     - 184.0 mA
-     - 215.3 mA
+     - 185.2 mA
+     - 214.3 mA
    * - Current per rail at 1.25 times the draw
-     - 229.9 mA
-     - 269.1 mA
+     - 231.4 mA
+     - 267.9 mA
    * - Highest current density, VDD and VSS, against the specification's
        70%
-     - 29.2% and 22.3%
-     - 42.4% and 26.2%
+     - 33.2% and 22.4%
+     - 32.6% and 26.1%
 
 .. list-table:: Static drop, at the typical corner
    :header-rows: 1
@@ -813,30 +810,30 @@ draw 222.17 and 257.15 mW, and the block's drop at 1.25 times the draw is
      - 175 MHz, VDD
      - 175 MHz, VSS
    * - Top, at the draw
-     - 11.39 mV, 0.949%
-     - 10.97 mV, 0.914%
-     - 13.80 mV, 1.150%
-     - 12.40 mV, 1.033%
+     - 10.73 mV, 0.894%
+     - 10.80 mV, 0.900%
+     - 12.65 mV, 1.054%
+     - 12.45 mV, 1.037%
    * - Partition, at its own draw
-     - 1.13 mV, 0.094%
-     - 1.12 mV, 0.093%
-     - 1.27 mV, 0.106%
-     - 1.08 mV, 0.090%
+     - 1.05 mV, 0.087%
+     - 0.92 mV, 0.077%
+     - 1.78 mV, 0.148%
+     - 1.03 mV, 0.086%
    * - Block, at the draw
-     - 12.52 mV, 1.04%
-     - 12.08 mV, 1.01%
-     - 15.07 mV, 1.26%
-     - 13.48 mV, 1.12%
+     - 11.78 mV, 0.98%
+     - 11.72 mV, 0.98%
+     - 14.43 mV, 1.20%
+     - 13.47 mV, 1.12%
    * - Block, at 1.25 times the draw
-     - 15.65 mV, 1.30%
-     - 15.10 mV, 1.26%
-     - 18.84 mV, 1.57%
-     - 16.85 mV, 1.40%
+     - 14.73 mV, 1.23%
+     - 14.66 mV, 1.22%
+     - 18.04 mV, 1.50%
+     - 16.84 mV, 1.40%
    * - Left to the chip's grid up to the taps, at 1.25 times the draw
-     - 8.35 mV, 0.70%
-     - 8.90 mV, 0.74%
-     - 5.16 mV, 0.43%
-     - 7.15 mV, 0.60%
+     - 9.27 mV, 0.77%
+     - 9.34 mV, 0.78%
+     - 5.96 mV, 0.50%
+     - 7.16 mV, 0.60%
 
 Hand-off
 ~~~~~~~~

@@ -412,3 +412,81 @@ Exit criteria of release 1.0, again
 * CI passes from a clean checkout with an empty HOME: at ``8f6b9a4``, 20 passed and 0 failed in 2,363 s,
   with ``make signoff``'s run beside it; at ``7e56166``, 20 passed and 0 failed in 1,742 s.
 * Not run: the kit's extra DRC rules, left out of a release of over 10,000 cells by the sign-off command.
+
+Targets against results
+-----------------------
+
+Release 1.1's figures against every target of the specification, from this run at ``8f6b9a4``, as the
+README gave them while release 1.1 was the current 150 MHz release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Target
+     - Specification
+     - Measured
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 150 MHz (6.666 ns)
+     - partition setup +0.656 ns, hold +0.081 ns (fast corner); top +0.324 ns and +0.066 ns; flat across
+       the hierarchy +0.323 ns and +0.066 ns (own check)
+   * - Packet and TAP clocks, scan shift
+     - 100 MHz, 20 MHz, 25 MHz shift
+     - met in every mode (func, shift, mbist) at slow, typical and fast
+   * - Uncertainty
+     - 200 ps setup, 50 ps hold
+     - in the constraints, held by the sdc check
+   * - Port budgets
+     - fe\_ 2.7 ns, trk\_ 3.0 ns, pkt\_ 5.0 ns, test\_ 20 ns
+     - in the constraints, counted from the mean clock arrival; met (the three held ports: setup 1.78 ns
+       and more at slow, 0.61 to 0.71 ns less than in release 1.0)
+   * - Acquisition latency
+     - ceil(32 / LANES) x 1,050 + 200 = 8,600 cycles
+     - 8,389 cycles (bench workload run)
+   * - Partition utilization
+     - 66%
+     - 66.2%
+   * - Outline
+     - 1.3 to 1, frozen at RTL freeze
+     - 2,923.68 x 2,249.10 um (6,575,649 um2, goal 6,576,000); partition 2,236.80 x 540.54 um
+       (1,209,080 um2, goal 1,209,200)
+   * - Channels between partitions
+     - at most 20 um
+     - 18.90 um
+   * - Static drop, with decap in place
+     - 1.3% top, 0.3% partition
+     - top 0.949% (VDD, 11.4 mV), partition 0.094% (VDD), fed at six taps a rail at the die edge
+   * - Workload power
+     -
+     - 220.74 mW (each partition 42.97 mW)
+   * - Current density
+     - under 70% of the DC limit
+     - top 29.2%, partition 16.6% (own check)
+   * - Decap
+     - at least half the free row area
+     - 60.0% at both levels (own check)
+   * - Spare cells
+     - about 1.5% of cell area, one within 150 um
+     - partition 1.61%, 147.8 um; top 1.53%, 142.9 um with the three groups that the ECO used counted out
+       (own check)
+   * - Fill density
+     - the kit's rules on every layer
+     - met on the merged GDS (Activ 38.37%, lowest metal Metal2 37.26%; own check and the kit's density deck)
+   * - Antenna, DRC, LVS
+     - clean, no waivers
+     - clean at both levels in sign-off; strict antenna deck 0 violations at both levels (own check)
+   * - Cells
+     - 28,000 a partition, 23,000 top (estimates)
+     - 29,859 a partition, 42,175 top at synthesis of the patched RTL (42,240 in release 1.0); the plan's
+       size of the top is the measured one (``doc/plan.rst``, section Size of the top)
+   * - Memory BIST, final netlist
+     - passes on all sixteen SRAMs
+     - passes, by packet and by TAP (own check)
+   * - Ports held low in test mode (release 1.1)
+     - ``trk_load``, ``pkt_rx_ready``, ``pkt_tx_valid``
+     - low in every cycle with ``test_mode`` high (bench ``test=test_hold``) and through the shift of every
+       chain of the final netlists (own scan check)
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC
+     - built by ``make handoff``; ``make handoff-check`` passes on the LEF, GDS, manifest, slack and port
+       arcs

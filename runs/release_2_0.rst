@@ -429,3 +429,80 @@ Lane b passed all 21 steps in 10,560 s; the layouts took about 18 minutes before
 at ``e97c8dc`` from this run. ``make signoff`` itself ended with one failed step, lane a's
 ``signoff-run-engine`` above, whose lane was stopped and run again as ``release_1_2_1``.
 
+
+Run ``release_1_2_2``, and ``release_1_2_3``
+--------------------------------------------
+
+``release_1_2_1`` had failed only ``handoff-check``: the 150 MHz top's gated subtrees were 1.0 ns late, and the
+hand-off constraints' reference register for ``clk_core`` stood 51.6 ps from the project's at the fast corner.
+``5eca551`` balances them as the speed grade does (``runs/engine_balance_1.rst``).
+
+``release_1_2_2`` ran ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=6`` at ``5eca551`` from an empty build
+folder (a work tree of its own). The five layouts took 1,118 s; the 150 MHz top's final DEF, spare table and
+picture were byte for byte those of ``engine_balance_1``. Lane a then passed 17 of its 18 steps in 10,066 s,
+lane b all 21 in 10,454 s. The failed step was the 150 MHz top's sign-off, on its ``record`` check alone::
+
+   fail setup_slack_ns: 0.85723, recorded as 0.57839 (within 0.133)
+   SIGNOFF FAIL acq_engine (not signed off): 32 passed; failed: record; not applicable: rebuilt
+
+``runs/signoff.csv`` still held the unbalanced layout's figures. A record run on this layout (bench, size,
+exceptions, slack, power, routing) wrote the new ones, committed at ``8b309d2`` together with the port runs'
+new part (``tests/mutants/README.rst``). ``release_1_2_3`` then ran, at ``8b309d2`` and on ``release_1_2_2``'s
+layouts in the same build folder, the steps whose inputs had changed: the top's sign-off by the release bars
+(``make signoff-run-engine``, the bench having changed), the hand-off views and their check against that run's
+report. The partition's sign-off and every own check of the final layouts read none of the changed files.
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_group: 31 passed; not applicable: frozen, rebuilt, levels        release_1_2_2
+   SIGNOFF PASS acq_engine: 33 passed; not applicable: rebuilt                       release_1_2_3
+   SIGNOFF PASS acq_group_175: 32 passed; not applicable: rebuilt, levels            release_1_2_2
+   SIGNOFF PASS acq_engine_175: 33 passed; not applicable: rebuilt                   release_1_2_2
+   write_manifest: 27 files, commit 8b309d2b9122, tree clean                         release_1_2_3
+   reference func fast clk_core: hand-off u_score_table.scores[29][22]$_DFFE_PP0P_/CLK, project u_score_unit.square[7][11]$_DFF_PP0_/CLK, arrival 1.5 ps apart
+   ports: 9540 port slacks against the project's constraints, worst difference -1.5 ps shift fast port_setup fe_sample[116]
+   slack: 423 s, PASS
+   fast: 2112 arc values compared, worst difference -10.3 ps (test_scan_in[35] clk_pkt setup_rising fall: view 0.3020 ns, flat 0.3122 ns)
+   ports: 22 s, PASS
+
+.. list-table:: Before and after, 150 MHz product
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``release_1_2_1``
+     - ``release_1_2_2`` and ``release_1_2_3``
+   * - Top setup at slow, hold at fast (ns)
+     - 0.578, 0.073
+     - 0.857, 0.073 (0.064 in shift)
+   * - Top's worst setup path
+     - CORDIC to load unit
+     - CORDIC stage 9 to stage 10
+   * - Farthest port register of ``clk_core`` from the mean, slow
+     - 313 ps
+     - 44 ps
+   * - Flat timing, setup at slow, hold at fast
+     - 12 of 12
+     - 12 of 12; 0.688 ns, 62.5 ps
+   * - Reset into the gates' enables, top flat, setup at slow; recovery
+     - 1.890 ns; 1.558 ns
+     - 1.788 ns; 1.489 ns
+   * - Workload's power
+     - 222.17 mW
+     - 222.19 mW
+   * - Top drop at the draw, VDD and VSS
+     - 0.906% and 0.902%
+     - 0.894% and 0.900%
+   * - Top spare-group spacing
+     - 138.4 um
+     - 138.9 um
+   * - Top mutants (all, control)
+     - 26 of 30, 18 of 20
+     - 27 of 30, 18 of 20 (23 caught by ``copy_reset_pulse``)
+   * - ``handoff-check``
+     - FAIL, 822 port slacks 47 to 52 ps off
+     - PASS
+
+The speed grade's lane in ``release_1_2_2`` repeated ``release_2_0_3``: its final DEFs are byte for byte the same,
+and every figure of its two sign-off reports is equal but the ``frozen`` check's counts of changed cells and
+nets, which compare with the 150 MHz top's new final DEF (cells added 9,448 against 9,441). Release 1.2 is declared at ``8b309d2``.

@@ -38,3 +38,6 @@ release_1_2_1_group,2026-12-24,acq_group,signoff,0.431,0.00,0.063,0,0,30255,5868
 release_1_2_1_engine,2026-12-24,acq_engine,signoff,0.578,0.00,0.073,0,0,42250,880100,ee855e2
 release_2_0_3_group_175,2026-12-24,acq_group_175,signoff,0.227,0.00,0.083,0,0,30160,596878,e97c8dc
 release_2_0_3_engine_175,2026-12-24,acq_engine_175,signoff,0.415,0.00,0.044,0,0,43902,892380,e97c8dc
+engine_balance_1,2026-12-25,acq_engine,final,0.857,0.00,0.073,0,,,,5eca551
+release_1_2_2_group,2026-12-25,acq_group,signoff,0.431,0.00,0.063,0,0,30255,586819,5eca551
+release_1_2_3_engine,2026-12-25,acq_engine,signoff,0.857,0.00,0.064,0,0,42250,873280,8b309d2
