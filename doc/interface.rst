@@ -192,7 +192,6 @@ running. ``trk_rate`` and ``trk_phase`` may change while ``test_mode`` is
 high, since no load is signalled. The hold acts on the three ports alone: the
 engine's own record of loads and its link state are those of the flip-flops,
 and ``func`` and ``mbist``, which hold ``test_mode`` low, are unchanged by it.
-The hold has been part of the specification since release 1.1.
 
 In the 175 MHz speed grade the SRAMs are also idle while ``test_mode`` is
 high, in scan shift and in capture (``test_scan_en`` low) alike. Neither port
@@ -205,9 +204,9 @@ the accesses. ``test_mode`` must not change while BIST runs or while
 ``test_mbist`` is high, because an access can then fall in the cycle before
 ``A_BIST_EN`` changes, against the SRAM's rule given under Memory BIST.
 After scan shift the registers hold scan data, so ``rst_core_n`` must be low
-when ``test_mode`` falls. Release 1.1, the 150 MHz part, does not gate the
-SRAMs. In its scan test they are accessed, and ``A_BIST_EN`` switches, as the
-scan data in the registers decides.
+when ``test_mode`` falls. The 150 MHz product does not gate the SRAMs. In its
+scan test they are accessed, and ``A_BIST_EN`` switches, as the scan data in
+the registers decides.
 
 Every clock gate of the core domain is also held open while the core reset
 is asserted, in both products: a gate's test enable is ``test_mode``
@@ -221,7 +220,7 @@ own enable asks. The reset's assertion needs no clock: a
 gate that opens on it passes no partial pulse, since its latch takes the
 enable only while ``clk_core`` is low, and the flip-flops are cleared by
 level as before. ``func``, ``mbist`` and the test modes are otherwise
-unchanged. Release 1.1's gates are not opened by the reset.
+unchanged.
 
 When one domain is reset alone the other domains keep running. The running
 domain learns of the reset through a synchronizer of its own, closes its side
@@ -495,25 +494,26 @@ Configuration
 The controller writes 32 rate fields and the 512-bit pattern into shadow
 registers. Any write clears the ``committed`` flag, and the COMMIT command
 sets it. An accepted ``fe_sync`` takes the shadow set into the working set
-only if it is committed, and otherwise keeps the previous working set, so an
-acquisition never runs with a partly written table. The working set is taken
-before the first replay pass. If the previous acquisition's tail still uses
-the working rates, the copy waits until that tail has loaded, and packet
-writes to the shadow registers are held (``pkt_rx_ready`` may fall) from the
-accepted ``fe_sync`` until the copy is made. A write made during an
+only if it is committed in cycle 2, counted from the ``fe_sync`` cycle as
+cycle 0, as a write or COMMIT carried out in that cycle leaves it. Otherwise
+it keeps the previous working set, so an acquisition never runs with a partly
+written table. The working set is taken before the first replay pass. If the
+previous acquisition's tail still uses the working rates, the copy waits
+until that tail has loaded. Packet writes to the shadow registers are held
+(``pkt_rx_ready`` may fall) from cycle 3 until the copy is made, and in
+cycle 3 alone when the shadow set is not taken. A write made during an
 acquisition therefore applies to the next one that starts after a COMMIT.
 
 The rates are copied in one cycle and the 64 pattern bytes in the 64 cycles
 that follow, and shadow writes stay held until the last byte is copied. An
 ``fe_sync`` accepted while a copy is pending restarts the copy.
 
-Counted from the ``fe_sync`` cycle as cycle 0, with a committed shadow set
-and no tail waiting, the rates are copied in cycle 3 and pattern byte i is
-read in cycle 4 + i. The top sends it to the partitions on
-``ctl_pattern_write`` in cycle 5 + i, and each partition, which registers its
-inputs, writes it into its working pattern in cycle 6 + i: the partitions'
-copy takes cycles 6 to 69. A copy that waits for a tail starts as many
-cycles later as it waits.
+With a committed shadow set and no tail waiting, the rates are copied in
+cycle 3 and pattern byte i is read in cycle 4 + i. The top sends it to the
+partitions on ``ctl_pattern_write`` in cycle 5 + i, and each partition, which
+registers its inputs, writes it into its working pattern in cycle 6 + i: the
+partitions' copy takes cycles 6 to 69. A copy that waits for a tail starts
+as many cycles later as it waits.
 
 .. list-table:: Defaults after a core reset
    :header-rows: 1
@@ -783,10 +783,12 @@ Requests that meet
    * - READ of a register in the cycle it changes
      - The order is free: the old or the new value is returned. Both payload
        words carry the same value.
-   * - Rate or pattern write in the cycle of an accepted ``fe_sync``
+   * - Rate or pattern write in the cycle of an accepted ``fe_sync`` or in one
+       of the two cycles after it
      - The write lands and clears ``committed``, so the working set is kept
        for this acquisition.
-   * - COMMIT in the cycle of an accepted ``fe_sync``
+   * - COMMIT in the cycle of an accepted ``fe_sync`` or in one of the two
+       cycles after it
      - The shadow set is copied for this acquisition.
    * - COMMIT while a copy is pending
      - Carried out at once. The pending copy is not changed.
